@@ -1,0 +1,22 @@
+SHELL := /bin/bash
+PYTHON ?= python3
+SIGNOFF ?= signoff
+THREADS ?= 8
+
+.PHONY: test function model-test early check-floorplan signoff clean
+
+test: model-test function place early check-floorplan
+
+model-test:
+	$(PYTHON) -m unittest model.test_model
+
+vectors:
+	$(PYTHON) tests/cases/generate.py
+
+function:
+	$(SIGNOFF) run signoff/fhc.toml --only lock,design,bench,mutants --out build/signoff/function
+
+include flow/flow.mk
+
+clean:
+	rm -rf build/flow build/signoff

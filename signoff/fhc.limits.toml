@@ -1,0 +1,87 @@
+# Dunlin FHC, flat block on ASAP7: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned size: about 50,000 placed cells; this is a ceiling of twice that
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# macro power for the static drop, at one access a cycle
+[power]
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram_256x128 = 3.0
+
+# clocks: functional first, then scan shift at 200 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# port budgets by interface
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# sustained throughput: one PRB every 24 / LANES cycles, egress never stalled
+[[goal]]
+figure = "prb_rate_ratio"
+value = "bench_cycles_per_prb * bench_lanes / 24"
+max = 1.0
+
+[[goal]]
+figure = "bench_lanes"
+min = 8
+max = 24
