@@ -109,6 +109,7 @@ package fhc_pkg;
     logic [3:0]  exponent;
     logic        out_method;
     logic [4:0]  out_width;
+    logic        frame_end;
     cause_e      cause;
   } token_t;
 
