@@ -1,0 +1,185 @@
+=========================
+Dunlin FHC Design Review
+=========================
+
+The plan of Dunlin FHC was reviewed against the requirements before design
+work began, and reviewed again after the interfaces were settled. Each row
+below is a fault that was shown on a worked case. The Dunlin FHC
+Specification and the Dunlin FHC Interface document carry the fix of every
+row. The last column names the run or check that must show the fault gone.
+Its results are kept in runs/, and a row is not closed until that run has
+passed there.
+
+The testbench runs are workload, backpressure, discards, saturation,
+tables, reset_core, reset_apb, reset_both and reset_transfer. The floorplan
+check is ``scripts/check_floorplan``, run in CI on the placed database. The
+placement run is the flow through global placement. Sign-off checks are
+named as the ``signoff`` command names them.
+
+.. list-table:: Review of the plan
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With two whole-frame output slots, a frame of 160 PRBs (142 output
+       beats) followed by one of 12 PRBs fills both slots, and the next
+       large frame waits 118 cycles for the first slot to drain. The
+       pattern runs at 2.69 cycles a PRB, a ratio of 1.34 against 1.0.
+     - serious
+     - The output buffer is one ring of 512 beats with a record FIFO of 32
+       frames, and the writer stops only when one of them is full. The
+       egress patches the payload size from the record.
+     - workload (``cycles_per_prb`` held to the goal by the sign-off
+       goals check), backpressure
+   * - 2
+     - 50-PRB frames at width 16 behind a tag end with a 22-byte last beat.
+       Adding the next 36-byte header to the offset reaches bit 800, past
+       the 512-bit window, so one cycle is lost each frame (ratio 1.01).
+     - serious
+     - A frame start is loaded rather than shifted. The unpacker loads from
+       any of the first three FIFO beats, and the packer writes two beats
+       in the cycle that loads the next header.
+     - workload, with last beats shorter than half a PRB
+   * - 3
+     - 24 lanes cannot sustain the rate. One PRB a cycle at width 16 is 49
+       bytes against 32 a beat, and 392 bits overrun the window, yet the
+       sizing rule could choose 24.
+     - serious
+     - ``LANES`` is 8 or 12 only, checked at elaboration, with the reason
+       in the specification.
+     - elaboration seen to fail at 24, the first synthesis count in runs/,
+       sign-off size check
+   * - 4
+     - An input size limit dropped frames whose output fits. A 180-PRB
+       uncompressed frame of 8,672 bytes recompresses to 5,072 bytes (159
+       beats) but was discarded, and a 9,000-byte non-eCPRI frame was both
+       copied and discarded.
+     - serious
+     - Only the output is limited (256 beats, pass-through included). The
+       input byte counters are 16 bits wide.
+     - discards (a jumbo input that shrinks to fit, a pass-through frame
+       over 8,192 bytes discarded and counted)
+   * - 5
+     - Four 16.72 um output-buffer macros in a 75 um row leave 8 um, about
+       2 um a pin channel, below the 14 um row rule, so the macro registers
+       cannot be placed. The row also overlapped the network region.
+     - serious
+     - Two mirrored pairs, each facing one 14 um channel, at x = 122 to
+       217 um, an egress strip along the east edge, and the network region
+       ending at x = 122 um below y = 84 um.
+     - floorplan check, placement run, sign-off placement check
+   * - 6
+     - After an APB reset alone, a register access parked behind the
+       228 ns table clear outlasts a 160 ns reset. The abandoned write is
+       done later, and its acknowledge answers the next read, which returns
+       wrong data.
+     - serious
+     - Each reset lasts at least 32 ``pclk`` cycles. The core captures a
+       request on its rising edge and drops a waiting one whose line
+       falls. The bridge starts no request while the acknowledge is high.
+     - reset_apb, reset_both, reset_transfer (reset edge swept over every
+       cycle of a transfer and over the clear, with an access in the first
+       cycle after each reset)
+   * - 7
+     - The level budget assumed SLVT logic. With RVT scan flops (100 ps
+       clock to output, 41 ps setup) and 47 ps RVT gates at SS, 665 ps hold
+       14 levels, not 20, and a one-stage lane compression of 16 levels
+       needs 747 ps.
+     - serious
+     - Stages are planned at 14 RVT levels with 55 ps of OCV. SLVT is kept
+       for repair, and lane compression takes two stages.
+     - placement run (worst slack no worse than -45 ps at SS), sign-off
+       slack check, the project's SLVT share script
+   * - 8
+     - An SRAM clock pin (25 fF) hung on a leaf after the tree adds up to
+       46 ps of skew and breaks the 60 ps clock slew limit. With RVT
+       buffers the far sinks reach about 380 ps. The 774 SRAM inputs also
+       need 50 ps of hold each.
+     - serious
+     - SRAM clock pins are sinks of the register tree on leaf buffers of
+       their own, clock cells are LVT or SLVT, and the channels hold the
+       hold cells, which are counted in the cell total.
+     - the project's insertion and skew script over every sink, sign-off
+       clocks, electrical and slack checks (hold at FF)
+   * - 9
+     - A core reset alone cuts an egress frame at beat 100 without
+       ``tlast``, and the receiver merges the first frame after the reset
+       into it.
+     - minor
+     - The specification and the integration notes state the cut, and the
+       receiver must drop an open frame on the core reset.
+     - reset_core (the cut frame and the following frames checked
+       exactly)
+   * - 10
+     - M5 supply straps over the macros broke the rule that power uses M8
+       and M9. The M9 straps already cross every M4 supply pin, and a
+       256x128 macro draws only 4.3 mA.
+     - minor
+     - No supply strap on M3 to M7. Macros are reached by via stacks from
+       M9.
+     - sign-off grid, ir and routing checks (top layer M7, top supply layer
+       M9), floorplan check (routing layers)
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - A core reset in mid-frame resets the block but not the ingress
+       source, which then sends the rest of its frame. The block takes
+       those beats as a new frame.
+     - serious
+     - The ingress source must abandon its open frame on a core reset, as
+       the interface and the integration notes state.
+     - reset_core, reset_both (ingress frame half accepted, the next
+       frames checked exactly)
+   * - 12
+     - The port budgets ignored the clock arrival at the port registers,
+       about 300 ps at the far egress registers. Counted from the clock
+       pin, the egress output budget shrinks by the arrival, and each
+       ingress input needs the arrival in hold delay.
+     - serious
+     - Port delays are counted from the mean clock arrival at the port
+       registers, the tree keeps every port register within 30 ps of that
+       mean, and the ingress hold cells are counted in the area.
+     - sign-off sdc, clocks (port registers near the mean) and slack
+       checks (port setup at SS, hold at FF), sign-off size check
+   * - 13
+     - A frame recompressed to a narrow width can fall below the 60-byte
+       Ethernet minimum, and the input's padding had no rule, so it could
+       be copied into the payload.
+     - serious
+     - For transformed frames the input bytes beyond the eCPRI message are
+       dropped, and the output is padded with zeros to 60 bytes. The
+       padding is not counted in the payload size.
+     - discards (short recompressed frames and padded inputs), workload
+   * - 14
+     - Flow and section entries both held the static input format, and an
+       override code of 0 meant both "no override" and width 16.
+     - serious
+     - The section entry alone holds the static input format, and the
+       override has its own enable bit.
+     - tables (entries with the override enabled and disabled, width code
+       0 with the override enabled)
+   * - 15
+     - A frame whose flow entry is invalid had no defined treatment.
+     - serious
+     - It is discarded and counted as NO_FLOW.
+     - discards
+   * - 16
+     - Concatenated eCPRI messages in a frame to be transformed were lost
+       or left untransformed.
+     - serious
+     - A frame to be transformed with the concatenation bit set is
+       discarded whole and counted as CONCATENATED.
+     - discards

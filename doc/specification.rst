@@ -1,0 +1,933 @@
+=========================
+Dunlin FHC Specification
+=========================
+
+Dunlin FHC is the section classifier and block floating-point (BFP)
+recompression stage of the fronthaul gateway. One instance serves one
+100 Gb/s group of radio-unit ports. Ethernet frames carrying eCPRI U-plane IQ
+data enter on a 256-bit AXI4-Stream. The block decodes every section of a
+frame, converts the IQ samples of each PRB to the format that its flow table
+gives, and sends the frame on a second 256-bit AXI4-Stream with the eCPRI
+payload size and the compression headers corrected. Frames that are not IQ
+data, or whose flow is set to pass-through, are copied unchanged.
+
+The block is one flat level, ``fhc``, with the top module ``fhc_top``. It is
+implemented on ASAP7 at 1.125 GHz with about 50,000 placed cells and seven
+single-port SRAM macros, and it is configured over APB3 on its own 100 MHz
+clock. The ports, the register map, the table entry layouts and the outcome
+of every collision between requests are given in the Dunlin FHC Interface
+document. The reference model in ``model/`` implements the function
+described here, and RTL results must match it bit for bit.
+
+Function
+========
+
+Stream and byte order
+---------------------
+
+Byte 0 of a frame is ``tdata[7:0]`` of its first beat, and byte 32k is
+``tdata[7:0]`` of beat k. A frame starts on a beat boundary. Every beat but
+the last carries 32 bytes, and the last carries n bytes (1 to 32) in its
+lowest byte lanes. The stream carries no FCS. Multi-byte header fields are
+big-endian. Inside the IQ payload the bit stream is read from the most
+significant bit of byte 0 onwards, so a mantissa or a 16-bit value is stored
+most significant bit first.
+
+The frame length L counts the bytes of the frame, in a 16-bit counter that
+stops at 65,535.
+
+Headers
+-------
+
+The eCPRI common header starts at byte h, where h is 14 for an untagged frame
+and 18 for a frame with one 802.1Q tag. A frame is tagged when bytes 12 and
+13 hold 0x8100, and its EtherType is then at bytes 16 and 17. A second tag is
+not decoded, so such a frame is not eCPRI.
+
+.. list-table:: Header fields
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - 12, 13
+     - EtherType
+     - 0xAEFE for eCPRI, or 0x8100 for a tag
+   * - h
+     - revision, C
+     - revision in bits 7 to 4, concatenation bit C in bit 0
+   * - h+1
+     - message type
+     - 0 for IQ data
+   * - h+2, h+3
+     - payload size P
+     - bytes after the common header, so the message ends at E = h + 4 + P
+   * - h+4, h+5
+     - PC_ID (eAxC ID)
+     - byte h+5 is the flow table index
+   * - h+6, h+7
+     - SEQ_ID
+     - copied
+   * - h+8 to h+11
+     - application header
+     - U-plane application header, copied
+   * - h+12 onwards
+     - sections
+     - one section after another up to byte E
+
+E is computed with 17 bits.
+
+Sections
+--------
+
+A section starts with a 4-byte header. With the flow entry's dynamic flag
+set, 2 more bytes follow (udCompHdr and a reserved byte), so the header length
+hl is 4 or 6. The PRBs of the section follow its header.
+
+.. list-table:: Section header fields (bytes of the section header)
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Field
+     - Position
+     - Meaning
+   * - sectionId
+     - byte 0, bits 7 to 4 of byte 1
+     - 12 bits, added to the flow entry's section base
+   * - rb, symInc
+     - bits 3 and 2 of byte 1
+     - copied
+   * - startPrb
+     - bits 1 and 0 of byte 1, byte 2
+     - 10 bits, copied
+   * - numPrb
+     - byte 3
+     - PRB count, where 0 means the flow entry's carrier PRB count
+   * - udCompHdr
+     - byte 4 (dynamic only)
+     - width code in bits 7 to 4 (0 means 16), method in bits 3 to 0
+   * - reserved
+     - byte 5 (dynamic only)
+     - copied
+
+PRB formats
+-----------
+
+A PRB holds 24 values, the I and Q parts of 12 subcarriers with I first.
+
+.. list-table:: PRB formats
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Method
+     - Layout
+     - Size in bytes
+   * - 0 (none)
+     - 24 values of 16 bits, no parameter byte, width code ignored
+     - 48
+   * - 1 (BFP)
+     - one parameter byte (exponent in bits 3 to 0), then 24 mantissas of
+       w bits, w from 1 to 16 with code 0 meaning 16
+     - 3w + 1
+
+Bits 7 to 4 of an input parameter byte are ignored, and they are written as
+zero on output. Any other method is rejected.
+
+Frame decisions
+---------------
+
+Each frame is decided by the first of these rules that applies. The flow
+entry is the one at the index in byte h+5, and the section entry of a
+section is the one at index (section base + sectionId) mod 512.
+
+1. A beat other than the last with ``tkeep`` not all ones, or a last beat
+   whose ``tkeep`` is not 2^n - 1 for n from 1 to 32, makes the frame
+   malformed. It is discarded as MALFORMED.
+2. A frame with L < h + 2, with an EtherType other than 0xAEFE, or with a
+   message type other than 0 is passed through.
+3. An IQ frame with L < h + 6 is discarded as TRUNCATED.
+4. A valid flow entry whose action is pass-through passes the frame through.
+5. A frame with L < E is discarded as TRUNCATED.
+6. An invalid flow entry discards the frame as NO_FLOW.
+7. A frame with C = 1 is discarded as CONCATENATED.
+8. A frame with E < h + 12 is discarded as OVERRUN.
+9. The sections are then decoded in order from offset o = h + 12 while
+   o < E, and for each section:
+
+   a. If o + hl > E, the frame is discarded as OVERRUN.
+   b. A dynamic section takes its input format from udCompHdr. A static
+      section takes it from its section entry, and the frame is discarded
+      as SECTION_INVALID when that entry is invalid.
+   c. An input method other than 0 or 1 discards the frame as METHOD.
+   d. The PRB count n is numPrb, or the carrier PRB count when numPrb is 0.
+      If o + hl + n times the input PRB size exceeds E, the frame is
+      discarded as OVERRUN. A section of no PRBs is legal.
+   e. The output format is method 0 at 16 bits for the expand action. For
+      the recompress action it is method 1, at the section entry's override
+      width when that entry is valid and its override is enabled, and at
+      the flow entry's output width otherwise.
+   f. o advances by hl plus n times the input PRB size.
+
+10. A frame whose output before padding exceeds 8,192 bytes is discarded as
+    OVERSIZE. For a pass-through frame the output is the input, so this
+    applies when L > 8,192.
+
+Any other frame is transformed and sent. Actions 0 and 3 are pass-through,
+1 is expand and 2 is recompress. The static input format is held only in
+the section entry, and the flow entry has no such field. The input has no
+size limit apart from its 16-bit counter, because no unit stores an input
+frame whole.
+
+.. list-table:: Discard causes
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Code
+     - Cause
+     - Failing case
+   * - 1
+     - MALFORMED
+     - ``tkeep`` broken inside or at the end of the frame
+   * - 2
+     - TRUNCATED
+     - an IQ frame too short for its PC_ID, or shorter than E
+   * - 3
+     - NO_FLOW
+     - the flow entry is invalid
+   * - 4
+     - CONCATENATED
+     - the C bit is set on a frame to be transformed
+   * - 5
+     - OVERRUN
+     - no section space, or a section header or its PRBs run past E
+   * - 6
+     - SECTION_INVALID
+     - a static section whose section entry is invalid
+   * - 7
+     - METHOD
+     - an input method other than 0 or 1
+   * - 8
+     - OVERSIZE
+     - an output longer than 8,192 bytes (256 beats)
+
+A discarded frame leaves nothing on the egress stream. Concatenated eCPRI
+messages are discarded whole rather than sent half transformed. A flow that
+carries them must be set to pass-through.
+
+Output frame
+------------
+
+Bytes 0 to h+11 of a transformed frame are copied, except that the payload
+size at h+2 and h+3 is replaced by P_out. Each section follows with its
+header and its PRBs in the output format. A dynamic header gets udCompHdr
+rewritten to the output width code in bits 7 to 4 and the output method in
+bits 3 to 0, and its reserved byte is copied. A static header is copied
+unchanged, so the receiver must know the output format from its own
+configuration. Input bytes from E onwards (Ethernet padding) are dropped.
+
+With B the output length before padding, P_out = B - (h + 4). A frame with
+B < 60 is padded with zero bytes to the 60-byte Ethernet minimum, and the
+padding is not counted in P_out. Pass-through frames are copied byte for
+byte and never padded. Frames leave in the order in which they arrived.
+
+Arithmetic
+----------
+
+Each PRB is first decompressed to 24 values v of 16 bits.
+
+- Method 1: v is the mantissa sign-extended from w bits and shifted left by
+  the exponent, then saturated to -32,768 to 32,767.
+- Method 0: v is the 16-bit value.
+
+The expand action writes the values v as method 0. The recompress action to
+width w computes the block exponent and the mantissas as follows.
+
+- nb(v) is the number of significant bits of v including the sign, from 1
+  to 16, so 0 and -1 need 1 bit.
+- The exponent is e = max(0, m - w), where m is the largest nb(v) of the
+  PRB. It is the smallest e at which every v shifted right arithmetically by
+  e fits in w bits, and it never exceeds 15.
+- For e > 0 the mantissa is (v + 2^(e-1)) shifted right arithmetically by e,
+  computed without overflow. For e = 0 it is v.
+- The mantissa is saturated to -2^(w-1) to 2^(w-1) - 1, and the parameter
+  byte is e.
+
+Saturation in compression comes only from rounding, for example at w = 1.
+A value counts once as saturated if it saturated in decompression, in
+compression, or in both.
+
+Counters
+--------
+
+All counters are 32 bits wide and wrap. Their addresses are given in the
+Interface document.
+
+.. list-table:: Counters
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Counter
+     - Counts
+   * - frames_in
+     - every frame whose last beat was accepted at the ingress
+   * - frames_out
+     - every frame committed to the output buffer, pass-through frames
+       included
+   * - frames_passed
+     - committed pass-through frames
+   * - discards (8)
+     - discarded frames, one counter for each cause
+   * - sections
+     - sections of committed transformed frames
+   * - prbs
+     - PRBs of committed transformed frames
+   * - saturated
+     - saturated values of committed transformed frames
+
+When traffic has stopped and every frame has left, frames_in equals
+frames_out plus the sum of the discard counters (modulo 2^32).
+
+Units and pipeline
+==================
+
+A frame passes the units in the order of the table. The cell counts are
+planned estimates at 12 lanes, to be replaced by the first synthesis.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 16 18 50 16
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (planned)
+   * - Ingress
+     - ``fhc_ingress``
+     - registers ``s_axis_*`` at the west edge, then a FIFO of 8 beats with
+       a read side for the parser and one for the unpacker
+     - 4,000
+   * - Parser
+     - ``fhc_parser``
+     - decodes the Ethernet, eCPRI, application and section headers ahead
+       of the unpacker, requests the lookups and writes the descriptor FIFO
+       (8 entries) and the header FIFO (4 frames)
+     - 3,000
+   * - Lookup
+     - ``fhc_lookup``
+     - flow and section table macros, arbitration between lookups and
+       register accesses, and the clear engine
+     - 2,500
+   * - Unpacker
+     - ``fhc_unpacker``
+     - bit-granular extraction over a two-beat window into ``LANES``
+       mantissas and the parameter byte
+     - 7,000
+   * - Lanes
+     - ``fhc_lane`` times ``LANES``
+     - decompression, rounding, shift and saturation
+     - 12 x 900
+   * - Exponent
+     - ``fhc_exponent``
+     - block exponent of each PRB, token sideband, saturation count
+     - 800
+   * - Packer
+     - ``fhc_packer``
+     - packs headers, parameter bytes and mantissas into 256-bit beats,
+       pads short frames and counts the output bytes
+     - 8,000
+   * - Output buffer
+     - ``fhc_outbuf``
+     - write FIFO, ring of 512 beats, frame records, commit or discard
+     - 3,500
+   * - Egress
+     - ``fhc_egress``
+     - reads committed frames, patches the payload size, skid buffer and
+       ``m_axis_*`` registers at the east edge
+     - 2,500
+   * - Registers
+     - ``fhc_apb``, ``fhc_regs``
+     - APB3 slave on ``pclk``, handshake into the core, control, status
+       and counters
+     - 2,500
+
+Every macro, clock gate and synchronizer stands behind a wrapper
+(``fhc_sram_256x64``, ``fhc_sram_256x128``, ``fhc_clock_gate``, ``fhc_sync``
+and ``fhc_reset_sync``). The units total about 45,000 synthesized cells.
+
+The parser reads the ingress FIFO ahead of the unpacker and hands each frame
+over as descriptors: one for the frame, one for each section (offsets,
+widths, PRB count and the table parameters) and one for the frame end. It
+ends a frame's descriptors as soon as parsing ends and skips to the frame's
+last beat. The unpacker takes the bits of one PRB part (``LANES`` values)
+each cycle, skips a section header by adding its length to its offset, and
+loads its window and offset straight from the descriptor at a frame start.
+Each network is two stages, a byte or nibble shift over the two-beat window
+and then the bit shift with the lane split. The packer does the reverse.
+
+A PRB crosses the lanes as PARTS = 24 / ``LANES`` parts in consecutive
+cycles. The block exponent needs the significant bits of every part, so part
+0 is delayed until the last part is known. Rounding, shifting and saturation
+take two stages. Pass-through frames bypass the lanes at one beat a cycle,
+and the unpacker starts one only when the lanes are empty, so that frame
+order is kept.
+
+Frames are stored whole in the output buffer before they leave, because the
+payload size and the discard decision are known only at the end of a frame.
+The latency through the block is therefore at least the frame's length in
+beats.
+
+Memories
+========
+
+Every macro is single-port. Its wrapper registers the request, address and
+write data beside the macro and registers the read data, so a request in
+cycle t gives read data in cycle t+3.
+
+.. list-table:: Memories
+   :header-rows: 1
+   :widths: 18 18 8 56
+
+   * - Memory
+     - Macro
+     - Count
+     - Organisation
+   * - Flow table
+     - ``fakeram_256x64``
+     - 1
+     - 256 entries of 64 bits, indexed by byte h+5
+   * - Section table
+     - ``fakeram_256x64``
+     - 2
+     - 512 entries of 64 bits, bank by index bit 0, word by index bits 8
+       to 1
+   * - Output buffer
+     - ``fakeram_256x128``
+     - 4
+     - 512 beats in one ring. Even beats are in ``u_even_lo`` and
+       ``u_even_hi`` (bits 127 to 0 and 255 to 128), odd beats in
+       ``u_odd_lo`` and ``u_odd_hi``.
+
+A lookup wins its macro's cycle over a register access, and a waiting
+register access is granted within 4 cycles. After a core reset the clear
+engine writes zero to every word of the three table macros, one word a
+macro a cycle, in 256 cycles (228 ns). No frame is accepted until it has
+finished, so no lookup ever reads a word that was not written.
+
+The output buffer keeps write, commit and read pointers on the ring. Each
+frame starts at an even beat. At the end of a frame the writer either
+commits it, pushing a record (start beat, beat count, last byte count,
+payload size, patch and tag flags) into a record FIFO of 32 entries, or
+discards it by moving the write pointer back to the frame's start. The
+egress reads committed frames in order and replaces the payload size bytes
+from the record as beat 0 passes, so no SRAM word is rewritten. Writer and
+reader own the two banks in alternate cycles, so each side moves one beat a
+cycle. A write FIFO of 8 beats takes the packer's beats, up to two a cycle,
+while the writer waits for its bank.
+
+The ring holds 512 beats so that a frame of the largest size (256 beats) can
+be written while another of that size drains. The record FIFO is sized by
+the shortest frames. With sections of at least 4 PRBs, a transformed frame
+takes the engine at least 8 cycles at 12 lanes, so at most 32 frames are
+written while a 256-beat frame drains at one beat a cycle. The writer stops
+only when the ring or the record FIFO is full, never because an earlier
+frame is still draining.
+
+The output buffer holds the engine between PRBs when its write FIFO holds 4
+or more beats, when the ring has fewer than 48 free beats, or when the
+record FIFO has fewer than 4 free entries. A PRB already started completes.
+
+Throughput
+==========
+
+The engine takes one PRB every 24 / ``LANES`` cycles, 2 cycles at the
+planned 12 lanes, and must sustain it with the egress never stalled. At
+width 16 a BFP PRB is 49 bytes, so the engine reads at most 24.5 bytes a
+cycle, against 32 that the ingress can bring, and writes at most 24.5,
+against 32 that the egress can drain.
+
+Headers and lookups cost the engine no cycles when every section holds at
+least 4 PRBs (8 cycles at 12 lanes), because the parser runs ahead on the
+ingress FIFO and finishes a section in fewer cycles than that. A frame
+boundary costs no cycle either. The last beat of a frame can hold less than
+half a PRB and the next frame's header can be longer than a beat, so the
+unpacker loads its window for the next frame's first PRB from any of the
+first three FIFO beats, and the packer loads the next header while it
+flushes the last beat of the frame before, writing two beats in that cycle.
+
+``LANES`` is 8 or 12, and elaboration stops on any other value. The first
+synthesis counts the cells, and ``LANES`` is set to whichever of 8 and 12
+comes nearer to 50,000 placed cells. The requirements also admit 24 lanes,
+but one PRB a cycle at width 16 is 49 bytes, more than the 32 bytes of a
+beat on either stream, and its 392 bits overrun the 512-bit window at any
+offset beyond 120 bits. So 24 lanes cannot sustain the throughput.
+
+The workload run of the testbench measures ``cycles_per_prb`` from the
+egress port over back-to-back frames of mixed sizes (a large frame, then
+short ones), with ``m_axis_tready`` held high. The goal is
+``cycles_per_prb * lanes / 24 <= 1.0``.
+
+Clocks and modes
+================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Condition
+   * - ``func``
+     - 888.8 ps (1.125 GHz)
+     - 10 ns (100 MHz)
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 5 ns (200 MHz)
+     - 5 ns (200 MHz)
+     - ``scan_en`` = 1
+
+The two clocks are asynchronous and meet only in the APB bridge. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps on every clock in both
+modes. Timing is signed off at SS (0.63 V, 100 C) and at FF, with 5% OCV on
+cells and nets, early and late. The SRAM macros have only a typical view,
+so their delays are derated by a further 10%.
+
+The request, acknowledge and core-in-reset signals cross through two-flop
+synchronizers (``fhc_sync``). The address, write data and direction are held
+stable in the APB domain while the request is high, and the read data and
+error are held stable in the core while the acknowledge is high, so both are
+qualified crossings. Every path between the clocks is bounded by a maximum
+delay of one period of the capturing clock, with no hold check. This bound
+follows from the synchronizers, which take the qualifier at least one
+capturing period after the data was launched.
+
+Resets
+======
+
+``rst_n`` resets the core (``clk``) domain and ``presetn`` the APB (``pclk``)
+domain. Both are asynchronous and active low. Each enters through a
+two-flop synchronizer (``fhc_reset_sync``) that asserts and releases it on
+its own clock, so each clock must run while its reset is held. The core's
+synchronized reset is registered once more for each unit, so the reset tree
+times as an ordinary path. Every other register has a synchronous reset or
+none, because no ASAP7 scan flop has an asynchronous reset. Datapath
+registers that are always written before they are read have no reset.
+
+Core reset alone
+----------------
+
+A core reset drops every frame in the block, committed or not, and clears
+the counters, the staging register and CONTROL. The egress frame being sent
+is cut without ``tlast``, and ``s_axis_tready`` is low for the whole reset,
+so an ingress frame whose first beats were accepted is lost. The APB bridge
+is told that the core is in reset and answers every access at once with an
+error, without a request. An access already waiting for its acknowledge is
+answered with an error and its request is withdrawn.
+
+When the reset ends, the clear engine writes zero to every table word, so
+every flow and section entry is invalid. Register accesses wait during the
+clear and ``s_axis_tready`` stays low. After the clear the block accepts
+traffic and accesses again. Until software has reloaded the tables, IQ frames
+are discarded and other frames are passed through.
+
+APB reset alone
+---------------
+
+An APB reset clears only the bridge. Traffic, the tables, the counters and
+the control state are untouched. The bridge withdraws a request in flight.
+The core completes an access that it has already begun, and drops one that
+is still waiting to start, so a cut access is done whole or not at all.
+
+Minimum length
+--------------
+
+Each reset must clear every register of its domain and every handshake that
+crosses to the other domain. The chains that set the length are these.
+
+.. list-table:: Reset chains
+   :header-rows: 1
+   :widths: 14 60 26
+
+   * - Reset
+     - Chain
+     - Longest time
+   * - ``rst_n``
+     - reset synchronizer, unit reset register and core-in-reset register
+       (5 ``clk`` cycles), the bridge's synchronizer and its answer (4
+       ``pclk`` cycles), and the withdrawn request through the core's
+       request synchronizer (3 ``clk`` cycles), all before the core leaves
+       reset
+     - 47 ns
+   * - ``presetn``
+     - reset synchronizer, reset register and request register (4 ``pclk``
+       cycles), an access under way finishing and its acknowledge falling
+       (15 ``clk`` cycles), all before the bridge's acknowledge
+       synchronizer leaves reset
+     - 54 ns
+
+The core reset must outlast its chain, or the core would take a request
+that the bridge has already answered with an error as a new one. The APB
+reset must outlast its chain, or the bridge would leave reset while an old
+acknowledge is still high and take it as the answer to its next request.
+The table clear is not part of either chain, because a request waiting for
+the clear is dropped when its line falls. The minimum lengths stated in the
+Interface document, section Integration notes, exceed both chains by more
+than a factor of five.
+
+Timing budget
+=============
+
+Stage budget
+------------
+
+.. list-table:: Register-to-register stage at SS
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - ps
+     - Remaining
+   * - period
+     -
+     - 888.8
+   * - setup uncertainty
+     - 27
+     - 861.8
+   * - OCV, 5% of a 750 ps data path and of 2 x 180 ps of unshared clock
+     - 55
+     - 806.8
+   * - clock to output of a scan flop (SDFHx1, RVT)
+     - 100
+     - 706.8
+   * - setup of a scan flop
+     - 41
+     - 665.8
+
+At about 47 ps for an RVT gate with its wire at SS, 665 ps hold 14 levels.
+Stages are planned at 14 RVT levels, and SLVT cells (at most 25% of all
+cells) are kept for repair. The lane's round, shift and saturate is 16
+levels, so it takes two stages. Skew between neighbouring registers on one
+leaf is small and is not budgeted apart. At placement the trial target is a
+worst slack no worse than -45 ps at SS.
+
+The offset accumulators of the unpacker and packer add each cycle's
+consumed or produced bits to a 9-bit offset, and must close in one cycle
+with no timing exception, because the position of each beat depends on the
+widths of the one before. The increment for a section is computed from its
+descriptor beforehand, so the loop is one 9-bit add, a compare and a mux,
+planned at 13 levels with the select buffering. The offset register is
+replicated, one copy with its own adder for each slice of at most 64
+multiplexers a select bit, so no select net has a large fanout.
+
+SRAM paths
+----------
+
+A macro read takes 218 ps in the typical view, 240 ps after the 10% derate,
+into the read register beside the macro. That leaves 806.8 - 240 - 41 =
+526 ps for wire and skew. The macro inputs need 50 ps of setup and 50 ps of
+hold at every corner, and they are driven from registers beside the macro.
+
+Port budgets
+------------
+
+Port delays are counted from the mean clock arrival at the port registers,
+and the clock tree keeps every port register within 30 ps of that mean. The
+arrival itself is about 300 ps at the planned insertion delay. Counted from
+the clock pin instead, it would take 300 ps off the egress budget and add
+300 ps of hold delay to each ingress input.
+
+.. list-table:: Port budgets at SS (setup)
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Path
+     - Outside
+     - Inside the block
+     - Spent on
+   * - ``s_axis_*`` to the ingress registers
+     - 400 ps
+     - 888.8 - 400 - 27 - 30 = 432 ps
+     - input buffer, wire, setup (41 ps)
+   * - ``m_axis_tready`` to the skid registers
+     - 400 ps
+     - 432 ps
+     - two gate levels, wire, setup
+   * - egress registers to ``m_axis_*``
+     - 445 ps
+     - 888.8 - 445 - 27 - 30 = 387 ps
+     - clock to output (100 ps), output buffer, wire
+   * - ``apb_*``
+     - 4 ns
+     - 10 - 4 - 0.027 = 5.97 ns
+     - bridge logic and wire
+
+For hold at FF the minimum port delay is 0. An ingress register clocked
+30 ps after the mean needs its data 30 + 8 ps after the mean plus its hold
+time of up to 7 ps, so 45 ps. The input buffer gives about 15 ps, and the
+rest is made up by two or three hold cells (HB1xp67, about 13 ps each at
+FF) on each of the 290 ``s_axis_*`` inputs. An egress register clocked 30 ps
+before the mean launches after 35 ps of clock to output and 15 ps of output
+buffer, 20 ps after the mean, which meets the 8 ps hold uncertainty without
+hold cells.
+
+Floorplan
+=========
+
+Core size
+---------
+
+.. list-table:: Core area
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - um2
+     - Status
+   * - 50,000 standard cells at a mean of 0.15 um2
+     - 7,500
+     - planned
+   * - about 6,000 tap and end cells of 0.029 um2
+     - 175
+     - planned
+   * - three ``fakeram_256x64`` (16.72 x 42 um, 702 um2 each)
+     - 2,107
+     - fixed
+   * - four ``fakeram_256x128`` (16.72 x 84 um, 1,404 um2 each)
+     - 5,618
+     - fixed
+   * - total
+     - 15,400
+     -
+
+At 46% utilization (cells, taps and macros over the core) the core is
+15,400 / 0.46 = 33,500 um2. On a rectangle 1.6 wide to 1 tall that is
+232 um by 145 um. The outline is fixed from the measured cell area at RTL
+freeze.
+
+Macros and channels
+-------------------
+
+Every macro has its signal pins on M4 along its west long side, and is
+turned MY to face east. Macros are placed in pairs, the west one mirrored,
+facing a shared channel of at least 14 um, and back to back otherwise. The
+channel of an output-buffer pair holds the 532 registers that drive and
+capture the pins of both macros and about 1,100 hold cells, about 260 um2
+(planned). Over the 84 um of the channel that is 3.1 um of row at full
+density, and 14 um leaves room at a low density for the pin escapes and
+the hold trees. A table pair needs half of that over half the length, so
+the same width serves. A row narrower than 14 um beside a macro gets no
+tap, so every gap beside a macro is either 14 um or more, or left empty.
+
+Macros are flush with the core edge. Placement blockages keep logic out of
+the space between a macro and the core edge.
+
+.. list-table:: Regions (x from the west edge, y from the south edge)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Place
+   * - Ingress registers and FIFO
+     - x = 0 to 25 um, full height, beside the ingress pins
+   * - Flow and section tables
+     - against the north edge (y = 103 to 145 um). Flow table mirrored at
+       x = 30 um and section table 0 at x = 60.7 um face one channel.
+       Section table 1 is mirrored at x = 77.4 um, back to back with
+       section table 0, and faces its own channel, which ends at x = 108 um.
+   * - Parser and lookup
+     - x = 25 to 110 um, below the tables
+   * - Network (unpacker, lanes, packer)
+     - x = 75 to 175 um above y = 84 um, and x = 75 to 122 um below it,
+       with the unpacker west of the lanes and the packer east of them
+   * - Output buffer
+     - against the south edge (y = 0 to 84 um), x = 122 to 216.9 um, as
+       two mirrored pairs (even bank, then odd bank), each facing one 14 um
+       channel that holds its read and write registers and hold cells
+   * - Egress
+     - above the output buffer, and x = 216.9 to 232 um along the east edge
+   * - APB bridge, registers, reset synchronizers
+     - the south-west corner
+
+The regions are guides for the placer and not fences. The network region,
+less the tables and their channels in its north-west part, is about
+8,650 um2, against about 4,000 um2 of network cells (planned), so it is
+filled to about 46%, like the core.
+
+Pins
+----
+
+.. list-table:: Pins
+   :header-rows: 1
+   :widths: 20 12 18 50
+
+   * - Edge
+     - Pins
+     - Layers
+     - Spacing
+   * - west (ingress)
+     - 291
+     - M4, M6
+     - 0.5 um over 145 um, against track pitches of 0.048 and 0.064 um
+   * - east (egress)
+     - 291
+     - M4, M6
+     - 0.5 um over 145 um
+   * - south, within 70 um of the south-west corner
+     - 120
+     - M5, M7
+     - 0.58 um over 70 um, against track pitches of 0.048 and 0.064 um
+
+The south pins are ``clk``, ``pclk``, both resets, the APB and the scan
+ports. The ``clk`` pin is placed there because the fabric's clock spine
+reaches the block at that corner.
+
+Power grid
+==========
+
+Signals use M1 to M7. The grid is made of straps on M8 (horizontal) and M9
+(vertical) over the whole core. Where an M9 strap crosses the M1 and M2
+rails of the standard cells or a macro's M4 supply pins, a via stack
+connects them. No supply strap is drawn on M3 to M7. The block is fed over
+its M9 pins by the chip's grid, whose own drop is outside the block's
+share.
+
+The static drop must stay within 3% of the supply on each rail (21 mV at
+the typical corner's 0.7 V) at the workload's power. Each ``fakeram_256x64``
+is taken at 1.5 mW and each ``fakeram_256x128`` at 3 mW, 16.5 mW in all, and
+the standard cells at about 40 mW (planned, replaced by the power check's
+figure).
+
+.. list-table:: Grid (planned)
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Plan
+   * - M9 straps
+     - 1.6 um wide, one VDD and one VSS strap every 8 um. The pitch is set
+       below half a macro width (8.36 um), so that every macro is crossed
+       by at least two straps of each net.
+   * - M8 straps
+     - 1.6 um wide, one of each net every 16 um, tying the M9 straps
+       together
+   * - rails
+     - M1 and M2 followpins, 0.018 um wide, fed at every M9 crossing
+
+With the M9 straps fed along their length, the drop lies in the rails and
+the via stacks. The 57 mA of standard-cell current spread over about
+48,000 um of VDD rail (one rail serves two rows) is 1.2 uA a um. Between two stacks 8 um apart a rail
+of 28 ohm a um drops 1.2 uA x 28 x 8^2 / 8 = 0.3 mV, and each stack of about
+80 ohm carries 10 uA, so 0.8 mV. A ``fakeram_256x128`` draws 4.3 mA through
+at least 218 stacks, for about 1 mV. The planned drop is therefore a few
+millivolts, well within the 21 mV.
+
+Clock tree
+==========
+
+The ``clk`` pin is at the south-west corner. A buffered trunk on M6 and M7
+runs from the pin to the centre of the die, and the tree is built from
+there. The farthest sinks, the egress registers in the north-east corner,
+are 377 um from the pin. Clock buffers and gates are LVT or SLVT. Each SRAM
+clock pin (25 fF, the load of about 50 flop clock pins) is a sink of the
+register tree on a leaf buffer of its own, so the macros arrive with the
+registers and not on a separate tree. ``pclk`` has its own small tree in
+the south-west corner.
+
+.. list-table:: Insertion delay at SS to the farthest sink (planned)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - ps
+     - Total
+   * - trunk from the pin to the centre, 188 um of buffered wire
+     - 110
+     - 110
+   * - centre to the farthest region, 189 um of buffered wire
+     - 110
+     - 220
+   * - clock gate (ICGx1, LVT)
+     - 40
+     - 260
+   * - leaf buffer and leaf wire
+     - 50
+     - 310
+   * - margin to the 350 ps limit
+     - 40
+     - 350
+
+.. list-table:: Skew budget (planned)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - ps
+   * - balance between gated and free branches after the tree builder
+     - 40
+   * - SRAM clock pins on their own leaf buffers
+     - 15
+   * - spread between leaf regions at different distances
+     - 15
+   * - reserve
+     - 10
+   * - limit
+     - 80
+
+Insertion delay from the pin is at most 350 ps at SS to every sink, SRAM
+pins included, and skew at most 80 ps. The project's own script measures
+both over every sink of the routed block. Clock-pin slew is at most 60 ps.
+
+Hold cells
+----------
+
+Each of the 774 SRAM input pins (74 on each ``fakeram_256x64`` and 138 on
+each ``fakeram_256x128``) needs 50 ps of hold plus 8 ps of uncertainty. The
+register beside it gives about 33 ps of clock to output at FF after the
+early derate, so 25 ps remain with no skew and up to 65 ps with 40 ps of
+skew between the register's leaf and the macro's. At about 13 ps a cell that
+is two to five HB1xp67 cells a pin, about 3,100 at a mean of four. With
+about 870 at the ingress inputs and a few at the APB inputs, about 4,000
+hold cells (235 um2) are planned. With about 1,000 clock and repair buffers
+they take the 45,000 synthesized cells to the 50,000 placed cells.
+
+Scan and clock gating
+=====================
+
+Every flop is a scan flop (ASAP7 SDFH, which has only QN). Sixteen chains
+are stitched by location after placement. Fifteen share the core domain's
+flops equally, and the sixteenth holds the APB domain's flops, so that no
+chain mixes clocks. No chain ends on the first stage of a synchronizer.
+Shift runs at 200 MHz with ``scan_en`` high. The scan ports stand in the RTL,
+with ``scan_out`` driven low from registers until the chains are stitched.
+
+Register groups with a common enable (FIFO entries, lane stages, the packer
+window, counters and the table staging register) are clocked through
+``fhc_clock_gate``, an ICG whose test enable is ``scan_en``.
+
+Targets measured by the project
+===============================
+
+The sign-off command judges timing, layout, the DRC and LVS decks and
+function. The project's own scripts measure the rest.
+
+.. list-table:: Project measurements
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Limit
+   * - utilization
+     - 46%
+   * - clock insertion delay over every sink
+     - at most 350 ps at SS
+   * - clock skew over every sink
+     - at most 80 ps
+   * - SLVT share
+     - at most 25% of cells
+   * - global route overflow in the network region
+     - no GCell over capacity
+   * - scan shift simulation
+     - every chain shifts a pattern through
+   * - four-state simulation
+     - no control output unknown after reset
