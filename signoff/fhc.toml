@@ -3,9 +3,9 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/fhc_top/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/fhc_top/base/6_final.odb"
-gds = "build/flow/results/asap7/fhc_top/base/6_final.gds"
+synth = "build/flow/results/asap7/fhc/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/fhc/base/6_final.odb"
+gds = "build/flow/results/asap7/fhc/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -24,3 +24,52 @@ sdc = ["constraints/fhc_shift.sdc"]
 [power]
 mode = "func"
 workload = "test=workload"
+
+# scan ports stand in the RTL and are wired when the chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# scan shift runs the stream and register ports as plain inputs and outputs of the shift clock
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset enters through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.ack", "u_regs.core_in_reset"]
+reason = "request, acknowledge and core-in-reset of the four-phase register handshake, one bit each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_address", "u_apb.req_wdata", "u_apb.req_write", "u_regs.response_rdata", "u_regs.response_error"]
+reason = "held stable while the request or acknowledge that qualifies them is high"

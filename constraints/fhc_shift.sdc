@@ -1,0 +1,61 @@
+create_clock -name clk -period 5000 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# scan shift mode
+# scan_en is held high, so every scan flop takes SI and every clock gate is forced open.
+set_case_analysis 1 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The fakeram macros have only a typical view, so their arcs take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# scan ports on clk
+set core_clock [at_mean_arrival clk]
+set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+
+# stream interfaces on clk
+set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
+set stream_outputs [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tkeep[*] m_axis_tlast m_axis_tvalid}]
+set_input_delay {*}$core_clock -max 400 $stream_inputs
+set_input_delay {*}$core_clock -min 0 $stream_inputs
+set_output_delay {*}$core_clock -max 445 $stream_outputs
+set_output_delay {*}$core_clock -min 0 $stream_outputs
+
+# register interface on pclk
+set apb_clock [at_mean_arrival pclk]
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_clock -max 4000 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 4000 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
+
+# asynchronous resets
+# Each reset enters through a two-flop synchronizer of its own domain, so only the wire to the first stage is bounded, by one shift period, and hold is not checked. The zero input delay only gives the timer a start point for the bound.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock 0 [get_ports presetn]
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# clk and pclk crossing
+# The two shift clocks come from separate tester pins, and no chain mixes them, so each crossing is bounded by one shift period and hold is not checked.
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 5000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,45 @@
+FHC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FHC_FLOW = $(FHC_ROOT)/flow
+
+export DESIGN_NAME = fhc_top
+export DESIGN_NICKNAME = fhc
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES ?= $(FHC_ROOT)/rtl/fhc_pkg.sv $(filter-out %/fhc_pkg.sv,$(sort $(wildcard $(FHC_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(FHC_ROOT)/constraints/fhc_func.sdc
+export FHC_SDC = $(SDC_FILE)
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# corners for repair
+export CORNERS = ss ff
+export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+# Taps, the scan swap and placement buffers add about two points, which brings cells, taps and macros to 46% of the core.
+export CORE_UTILIZATION = 44
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 2
+export POST_FLOORPLAN_TCL = $(FHC_FLOW)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FHC_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export MACRO_PLACEMENT_TCL = $(FHC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_Y = 0
+export TAPCELL_TCL = $(FHC_FLOW)/tapcell.tcl
+export PDN_TCL = $(FHC_FLOW)/pdn.tcl
+
+# placement
+# Timing-driven placement adds buffers without supply connections, so global_connect runs again after it.
+export PLACE_DENSITY = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_PLACE_TCL = $(FHC_FLOW)/global_connect.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,45 @@
+FHC_ROOT ?= $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+FHC_WORK ?= $(FHC_ROOT)/build/flow
+FHC_RESULTS = $(FHC_WORK)/results/asap7/fhc/base
+FHC_LOGS = $(FHC_WORK)/logs/asap7/fhc/base
+FHC_THREADS ?= 8
+
+# The platform sets DONT_USE_CELLS itself, so the list is passed on the command line, where it wins.
+FHC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+FHC_ORFS = $(MAKE) -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FHC_ROOT)/flow/config.mk \
+  FHC_ROOT=$(FHC_ROOT) \
+  WORK_HOME=$(FHC_WORK) \
+  NUM_CORES=$(FHC_THREADS) \
+  DONT_USE_CELLS='$(FHC_DONT_USE)' \
+  $(if $(FHC_VERILOG),VERILOG_FILES='$(FHC_VERILOG)')
+
+FHC_PLACED = $(FHC_RESULTS)/3_3_place_gp.odb
+FHC_LIBS = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+FHC_SIGNOFF ?= signoff/fhc.toml
+
+.PHONY: synth floorplan place early check-floorplan
+
+synth:
+	$(FHC_ORFS) synth
+
+floorplan:
+	$(FHC_ORFS) floorplan
+
+place:
+	$(FHC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	FHC_ODB=$(FHC_PLACED) FHC_SDC=$(FHC_ROOT)/constraints/fhc_func.sdc FHC_LIBS='$(FHC_LIBS)' \
+	  openroad -no_init -no_splash -exit -threads $(FHC_THREADS) $(FHC_ROOT)/flow/placed_checks.tcl \
+	  > $(FHC_LOGS)/3_3_place_checks.log 2>&1 || { tail -20 $(FHC_LOGS)/3_3_place_checks.log; exit 1; }
+	@! grep -E '^Warning: There (is|are)|not found|unclocked|unconstrained' $(FHC_LOGS)/3_3_place_checks.log
+	@echo "placed design passes its constraint, macro and supply checks"
+
+early: place
+	signoff run $(FHC_SIGNOFF) --early $(FHC_PLACED)
+
+check-floorplan: place
+	FHC_ODB=$(FHC_PLACED) FHC_CONFIG=$(FHC_ROOT)/flow/config.mk \
+	  openroad -no_init -no_splash -exit $(FHC_ROOT)/scripts/check_floorplan.tcl

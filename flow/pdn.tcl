@@ -1,0 +1,26 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and vertical straps
+# The block is fed over its M9 straps, so those become the supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+# Cuts up to M9 are spaced at the V8 pitch, because pdngen's own arrays break the V6 spacing rule.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+
+# horizontal straps
+# M8 lies in a grid of its own, because pdngen takes the rails as unconnected when the first strap layer above them has no via to M2.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid mesh -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# macros from M9 down to their M4 pins
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} \
+  -orient {R0 MY} -halo {0 0 0 0}
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.114 0.114}
