@@ -170,6 +170,7 @@ module fhc_ingress (
       .gated_clk   (beat_clock[slot])
     );
 
+    // count, length and malformed land a cycle after the data, and readers see the entry only then
     fhc_clock_gate u_status_gate (
       .clk         (clk),
       .enable      (pending_valid && pending_slot == 3'(slot)),

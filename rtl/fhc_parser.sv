@@ -73,7 +73,8 @@ module fhc_parser (
   logic          short_iq_q;
   logic          concatenated_q;
   logic          short_payload_q;
-  logic [16:0]   message_end_q;
+  logic [15:0]   payload_size_q;
+  logic [16:0]   message_end;
 
   // flow entry fields
   logic          flow_present_q;
@@ -125,7 +126,7 @@ module fhc_parser (
   logic [3:0]    in_method_q;
   logic [4:0]    in_width_q;
 
-  // section result
+  // section checks
   logic [14:0]   section_bytes;
   logic [16:0]   remaining_after;
   logic          section_truncated;
@@ -179,8 +180,15 @@ module fhc_parser (
       not_iq_q <= short_for_type | (ether_type != ETHERTYPE_ECPRI) | (message_type != 8'd0);
       short_iq_q <= short_for_flow;
       concatenated_q <= concatenation;
-      short_payload_q <= payload_size < 16'd8;
-      message_end_q <= 17'(payload_size) + (vlan_tagged ? 17'd22 : 17'd18);
+      payload_size_q <= payload_size;
+    end
+  end
+
+  assign message_end = 17'(payload_size_q) + (vlan_q ? 17'd22 : 17'd18);
+
+  always_ff @(posedge clk) begin
+    if (state == STATE_HEAD) begin
+      short_payload_q <= payload_size_q < 16'd8;
     end
   end
 
@@ -346,7 +354,7 @@ module fhc_parser (
     header_push = 1'b0;
     desc_in = '0;
     desc_in.vlan = vlan_q;
-    desc_in.message_end = message_end_q;
+    desc_in.message_end = message_end;
     state_next = state;
     case (state)
       STATE_FRAME: begin
@@ -404,8 +412,10 @@ module fhc_parser (
               state_next = STATE_END;
             end else if (section_req) begin
               state_next = STATE_WAIT;
+            end else if (lookup_issued && (section_ready || section_valid)) begin
+              state_next = STATE_CHECK;
             end else if (lookup_issued) begin
-              state_next = (section_ready || section_valid) ? STATE_CHECK : STATE_WAIT;
+              state_next = STATE_WAIT;
             end else begin
               state_next = STATE_EXTRACT;
             end
@@ -427,7 +437,7 @@ module fhc_parser (
           if (desc_space) begin
             state_next = STATE_SKIP;
           end
-        end else if (capture) begin
+        end else if (capture || header_captured) begin
           state_next = STATE_REQUEST;
         end
       end
@@ -517,7 +527,8 @@ module fhc_parser (
   always_ff @(posedge clk) begin
     if (state == STATE_FRAME) begin
       offset_q <= vlan_tagged ? 17'd30 : 17'd26;
-      remaining_q <= 17'(payload_size) - 17'd8;
+    end else if (state == STATE_HEAD) begin
+      remaining_q <= 17'(payload_size_q) - 17'd8;
     end else if (state == STATE_CHECK) begin
       offset_q <= offset_after_prb_count + 17'(section_bytes);
       remaining_q <= remaining_after;
