@@ -11,6 +11,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(FHC_ROOT)/constraints/fhc_func.sdc
 export FHC_SDC = $(SDC_FILE)
 export ASAP7_USE_VT = RVT LVT
+# The platform's adder map builds ripple chains of half adders (a 32-bit counter took 1.1 ns); without it
+# Yosys maps carries as a parallel prefix and ABC optimizes them with the rest.
+export ADDER_MAP_FILE =
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib

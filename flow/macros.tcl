@@ -8,7 +8,7 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 # Channels take one site more than 14 um, so the rows cut beside them stay at 14 um after snapping.
 set channel [expr {14.0 + $site_width}]
-set track [expr {[[[ord::get_db_block] getTech] findLayer M4] getPitch} / double($dbu)]
+set track [expr {[[[$block getTech] findLayer M4] getPitch] / double($dbu)}]
 
 proc find_macro {master pattern} {
   set found {}

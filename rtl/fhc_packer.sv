@@ -111,6 +111,7 @@ module fhc_packer
   logic                    one_vlan;
   logic                    one_section_start;
   logic                    one_prb_start;
+  logic                    one_frame_end;
   logic [4:0]              one_saturated;
   cause_e                  one_cause;
   logic [CONTENT_BITS-1:0] one_content;
@@ -138,6 +139,7 @@ module fhc_packer
     one_vlan <= lanes_token.vlan;
     one_section_start <= has_section_header;
     one_prb_start <= is_part & (lanes_token.part == 2'd0);
+    one_frame_end <= lanes_token.frame_end & (lanes_token.kind != TOKEN_END);
     one_saturated <= is_part ? lanes_saturated : 5'd0;
     one_cause <= lanes_token.cause;
     one_content <= content;
@@ -161,10 +163,20 @@ module fhc_packer
   assign control_sum = control_base + one_length;
   assign beat_full = one_data & control_sum[6];
 
-  always_ff @(posedge clk) begin
+  logic window_clock;
+
+  fhc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (one_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clock)
+  );
+
+  // fill offsets on the window clock
+  always_ff @(posedge window_clock) begin
     if (one_end) begin
       fill_control <= 7'd0;
-    end else if (one_data) begin
+    end else begin
       fill_control <= {1'b0, control_sum[5:0]};
     end
   end
@@ -179,10 +191,10 @@ module fhc_packer
     assign sum = base + one_length[5:0];
     assign fill_select[copy] = base;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge window_clock) begin
       if (one_end) begin
         fill_copy[copy] <= 6'd0;
-      end else if (one_data) begin
+      end else begin
         fill_copy[copy] <= sum;
       end
     end
@@ -233,36 +245,28 @@ module fhc_packer
     end
   end
 
-  // window of two beats in stream order, the oldest byte at the top
-  logic [511:0] window;
-  logic [511:0] header_window;
-  logic [511:0] merged;
-  logic         window_clock;
+  // open beat in stream order
+  logic [255:0] window;
+  logic [255:0] header_window;
+  logic [255:0] merged;
 
   always_comb begin
     header_window = '0;
     if (one_vlan) begin
-      header_window[511 -: 240] = header;
+      header_window[255 -: 240] = header;
     end else begin
-      header_window[511 -: 208] = header[239:32];
+      header_window[255 -: 208] = header[239:32];
     end
-    merged = (one_frame_start ? header_window : window) | placed;
+    merged = (one_frame_start ? header_window : window) | placed[511:256];
   end
 
   assign header_pop = one_data & one_frame_start & header_valid;
-
-  fhc_clock_gate u_window_gate (
-    .clk         (clk),
-    .enable      (one_valid),
-    .test_enable (scan_en),
-    .gated_clk   (window_clock)
-  );
 
   always_ff @(posedge window_clock) begin
     if (one_end) begin
       window <= '0;
     end else if (beat_full) begin
-      window <= {merged[255:0], 256'd0};
+      window <= placed[255:0];
     end else begin
       window <= merged;
     end
@@ -270,74 +274,101 @@ module fhc_packer
 
   // frame totals
   logic        frame_open;
+  logic        close;
   logic [16:0] frame_nibbles;
   logic [16:0] nibbles_base;
   logic [17:0] nibbles_sum;
-  logic [15:0] frame_bytes;
+  logic [16:0] nibbles_next;
   logic [15:0] section_count;
   logic [15:0] prb_count;
   logic [15:0] saturated_count;
+  logic [15:0] section_next;
+  logic [15:0] prb_next;
+  logic [15:0] saturated_next;
 
+  assign close = one_data & one_frame_end;
   assign nibbles_base = one_frame_start ? {10'd0, frame_header_length} : frame_nibbles;
   assign nibbles_sum = {1'b0, nibbles_base} + {11'd0, one_length};
-  assign frame_bytes = frame_nibbles[16:1];
+  assign nibbles_next = nibbles_sum[17] ? '1 : nibbles_sum[16:0];
+
+  always_comb begin
+    if (one_frame_start) begin
+      section_next = {15'd0, one_section_start};
+      prb_next = {15'd0, one_prb_start};
+      saturated_next = {11'd0, one_saturated};
+    end else begin
+      section_next = section_count + {15'd0, one_section_start};
+      prb_next = prb_count + {15'd0, one_prb_start};
+      saturated_next = saturated_count + {11'd0, one_saturated};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_open <= 1'b0;
-    end else if (one_end) begin
+    end else if (one_end || close) begin
       frame_open <= 1'b0;
     end else if (one_data && one_frame_start) begin
       frame_open <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (one_data) begin
-      frame_nibbles <= nibbles_sum[17] ? '1 : nibbles_sum[16:0];
-      if (one_frame_start) begin
-        section_count <= {15'd0, one_section_start};
-        prb_count <= {15'd0, one_prb_start};
-        saturated_count <= {11'd0, one_saturated};
-      end else begin
-        section_count <= section_count + {15'd0, one_section_start};
-        prb_count <= prb_count + {15'd0, one_prb_start};
-        saturated_count <= saturated_count + {11'd0, one_saturated};
-      end
-    end
+  logic count_clock;
+
+  fhc_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (one_data),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    frame_nibbles <= nibbles_next;
+    section_count <= section_next;
+    prb_count <= prb_next;
+    saturated_count <= saturated_next;
   end
 
   // beats and frame ends
-  logic             padded;
-  logic             short_beat;
-  logic [1:0]       beat_write;
+  logic [6:0]        tail_nibbles;
+  logic [15:0]       frame_bytes;
+  logic              padded;
+  logic              short_beat;
+  logic [1:0]        beat_write;
   logic [1:0][255:0] beat_data;
-  logic             frame_end;
-  logic [5:0]       last_count;
+  logic              frame_end;
+  logic              transform_end;
+  logic [5:0]        last_count;
 
+  assign transform_end = close | (one_end & frame_open);
+  assign tail_nibbles = close ? control_sum : fill_control;
+  assign frame_bytes = close ? nibbles_next[16:1] : frame_nibbles[16:1];
   assign padded = frame_bytes < 16'(MIN_FRAME);
   assign short_beat = frame_bytes < 16'd32;
 
   // beat data leaves in tdata byte order
   always_comb begin
     beat_write = 2'b00;
-    beat_data[0] = to_stream(merged[511:256]);
-    beat_data[1] = to_stream(merged[255:0]);
+    beat_data[0] = to_stream(merged);
+    beat_data[1] = to_stream(placed[255:0]);
     frame_end = 1'b0;
     last_count = 6'd32;
-    if (one_data && beat_full) begin
-      beat_write = 2'b01;
-    end else if (one_end && frame_open) begin
+    if (transform_end) begin
       frame_end = 1'b1;
-      beat_data[0] = to_stream(window[511:256]);
-      beat_data[1] = to_stream(window[255:0]);
       if (padded) begin
-        beat_write = short_beat ? 2'b11 : 2'b01;
+        beat_write = (short_beat || tail_nibbles[6]) ? 2'b11 : 2'b01;
         last_count = 6'(MIN_FRAME - 32);
-      end else if (fill_control != 7'd0) begin
+      end else if (tail_nibbles[6]) begin
+        beat_write = (tail_nibbles[5:0] != 6'd0) ? 2'b11 : 2'b01;
+        if (tail_nibbles[5:0] != 6'd0) begin
+          last_count = {1'b0, tail_nibbles[5:1]};
+        end
+      end else if (tail_nibbles != 7'd0) begin
         beat_write = 2'b01;
-        last_count = {fill_control[6:1]};
+        last_count = {1'b0, tail_nibbles[5:1]};
       end
+    end else if (beat_full) begin
+      beat_write = 2'b01;
     end else if (one_end) begin
       frame_end = 1'b1;
     end else if (pass_valid) begin
@@ -358,27 +389,54 @@ module fhc_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_write[0]) begin
-      write_data[0] <= beat_data[0];
-    end
-    if (beat_write[1]) begin
-      write_data[1] <= beat_data[1];
-    end
+  logic [1:0] beat_clock;
+  logic       end_clock;
+
+  logic [255:0] first_beat;
+  logic [255:0] second_beat;
+
+  fhc_clock_gate u_first_beat_gate (
+    .clk         (clk),
+    .enable      (beat_write[0]),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock[0])
+  );
+
+  fhc_clock_gate u_second_beat_gate (
+    .clk         (clk),
+    .enable      (beat_write[1]),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock[1])
+  );
+
+  always_ff @(posedge beat_clock[0]) begin
+    first_beat <= beat_data[0];
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_end) begin
-      end_last_count <= last_count;
-      end_vlan <= one_vlan & one_end;
-      end_patch <= one_end & frame_open;
-      end_pass <= ~one_end;
-      end_cause <= one_end ? one_cause : pass_cause;
-      end_message_size <= frame_bytes - (one_vlan ? 16'd22 : 16'd18);
-      end_sections <= (one_end && frame_open) ? section_count : 16'd0;
-      end_prbs <= (one_end && frame_open) ? prb_count : 16'd0;
-      end_saturated <= (one_end && frame_open) ? saturated_count : 16'd0;
-    end
+  always_ff @(posedge beat_clock[1]) begin
+    second_beat <= beat_data[1];
+  end
+
+  assign write_data[0] = first_beat;
+  assign write_data[1] = second_beat;
+
+  fhc_clock_gate u_end_gate (
+    .clk         (clk),
+    .enable      (frame_end),
+    .test_enable (scan_en),
+    .gated_clk   (end_clock)
+  );
+
+  always_ff @(posedge end_clock) begin
+    end_last_count <= last_count;
+    end_vlan <= one_vlan & (one_end | close);
+    end_patch <= transform_end;
+    end_pass <= ~(one_end | close);
+    end_cause <= (one_end || close) ? one_cause : pass_cause;
+    end_message_size <= frame_bytes - (one_vlan ? 16'd22 : 16'd18);
+    end_sections <= transform_end ? (close ? section_next : section_count) : 16'd0;
+    end_prbs <= transform_end ? (close ? prb_next : prb_count) : 16'd0;
+    end_saturated <= transform_end ? (close ? saturated_next : saturated_count) : 16'd0;
   end
 
 endmodule

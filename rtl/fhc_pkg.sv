@@ -1,7 +1,7 @@
 package fhc_pkg;
 
   // engine width: 24 values a PRB are taken LANES at a time
-  localparam int LANES = 12;
+  localparam int LANES = 8;
   localparam int PARTS = 24 / LANES;
 
   // elaboration stops on any other lane count, because two enumerators then share one value

@@ -44,6 +44,7 @@ module fhc_unpacker
   localparam int VALUE_BITS    = 16 * LANES;
   localparam int LEVELS        = 7;
   localparam int QUIET_CYCLES  = 4;
+  localparam int LOAD_LIMIT    = 72;
 
   typedef enum logic [1:0] {
     ITEM_SECTION = 2'd0,
@@ -69,10 +70,10 @@ module fhc_unpacker
     logic [4:0]  in_width;
     logic        out_method;
     logic [4:0]  out_width;
-    logic [6:0]  part_step;
-    logic [6:0]  first_step;
-    logic [6:0]  final_step;
-    logic [6:0]  entry_step;
+    logic [5:0]  part_step;
+    logic [5:0]  first_step;
+    logic [5:0]  final_step;
+    logic [5:0]  entry_step;
     logic [6:0]  cross_one;
     logic [6:0]  cross_two;
   } item_t;
@@ -130,7 +131,7 @@ module fhc_unpacker
   logic       issue_pass;
   logic       advance;
   step_e      step_select;
-  logic [6:0] step;
+  logic [5:0] step;
   logic       load;
   logic [6:0] load_value;
   logic       pop_item;
@@ -146,10 +147,11 @@ module fhc_unpacker
   logic       close;
   logic       pop_second;
   logic       crossing;
+  logic       pop_crossing;
   logic       item0_header_done;
   logic       item0_started;
   logic       prb_done;
-  logic [6:0] control_sum;
+  logic [5:0] control_sum;
   logic       stage_one_valid;
 
   // part zero reach into head entries 1 and 2
@@ -163,7 +165,7 @@ module fhc_unpacker
   assign prb_cut = tail_popped | (last0 & cross_one) | (last1 & cross_two);
   assign prb_ready = valid0 & (~cross_one | valid1) & (~cross_two | valid2);
 
-  // frame tail for end tokens and frame ends on the last token
+  // frame tail and frame end
   logic        tail_seen;
   logic        end_next;
   logic        next_frame_ready;
@@ -222,28 +224,38 @@ module fhc_unpacker
   assign shift_ready = item1_valid & (item1.kind == ITEM_SECTION) & ~item1.frame_start;
   assign prb_done = in_prb & (part == 2'(PARTS - 1));
 
-  // step crossings, formed apart from the head entries so that head_pop stays shallow
-  logic [6:0] first_sum;
-  logic [6:0] part_sum;
-  logic [6:0] next_sum;
-  logic [6:0] own_sum;
+  // step crossings are formed apart from the head entries to keep head_pop shallow
+  logic first_crossing;
+  logic part_crossing;
+  logic next_crossing;
+  logic own_crossing;
 
-  assign first_sum = start_control + item0.first_step;
-  assign part_sum = start_control + item0.part_step;
-  assign next_sum = start_control + item1.entry_step;
-  assign own_sum = start_control + item0.entry_step;
+  assign first_crossing = (start_control + item0.first_step) > 7'd63;
+  assign part_crossing = (start_control + item0.part_step) > 7'd63;
+  assign next_crossing = (start_control + item1.entry_step) > 7'd63;
+  assign own_crossing = (start_control + item0.entry_step) > 7'd63;
 
   always_comb begin
     case (step_select)
-      STEP_FIRST:      crossing = first_sum[6];
-      STEP_PART:       crossing = part_sum[6];
-      STEP_NEXT_ENTRY: crossing = next_sum[6];
-      STEP_OWN_ENTRY:  crossing = own_sum[6];
+      STEP_FIRST:      crossing = first_crossing;
+      STEP_PART:       crossing = part_crossing;
+      STEP_NEXT_ENTRY: crossing = next_crossing;
+      STEP_OWN_ENTRY:  crossing = own_crossing;
       default:         crossing = 1'b0;
     endcase
   end
 
-  // first part offset of a frame from its header form
+  // a header-only section past the frame's last beat moves the offset but pops no beat
+  assign pop_crossing = advance & crossing & ~tail_popped;
+
+  // a header step that leaves head entry 0 waits until that entry is there
+  logic own_wait;
+  logic header_wait;
+
+  assign own_wait = own_crossing & ~tail_popped & ~valid0;
+  assign header_wait = shift_ready & next_crossing & ~tail_popped & ~valid0;
+
+  // first part offset
   function automatic logic [6:0] load_start(input logic vlan, input logic dynamic);
     return {1'b0, vlan ? 6'd60 : 6'd52} + (dynamic ? 7'd12 : 7'd8);
   endfunction
@@ -289,14 +301,16 @@ module fhc_unpacker
               load = 1'b1;
               open_frame = 1'b1;
             end
-          end else if (frame_truncated || tail_popped) begin
+          end else if (frame_truncated) begin
             pop_item = 1'b1;
             truncate = 1'b1;
           end else if (item0.pending) begin
-            advance = 1'b1;
-            step_select = STEP_OWN_ENTRY;
+            if (!own_wait) begin
+              advance = 1'b1;
+              step_select = STEP_OWN_ENTRY;
+            end
           end else if (item0.prb_left == '0) begin
-            if (!engine_hold) begin
+            if (!engine_hold && !header_wait) begin
               issue_header = 1'b1;
               pop_item = 1'b1;
               if (shift_ready) begin
@@ -363,7 +377,7 @@ module fhc_unpacker
       endcase
     end
 
-    // frame end on its last token, the next frame loaded in the same cycle
+    // frame end on the last token
     if (close) begin
       end_frame = 1'b1;
       beat_pop = tail_pop;
@@ -381,7 +395,7 @@ module fhc_unpacker
           open_from_incoming = 1'b1;
         end
       end
-    end else if (advance && crossing) begin
+    end else if (pop_crossing) begin
       beat_pop = 2'd1;
     end
   end
@@ -392,7 +406,7 @@ module fhc_unpacker
       STEP_PART:       step = item0.part_step;
       STEP_NEXT_ENTRY: step = item1.entry_step;
       STEP_OWN_ENTRY:  step = item0.entry_step;
-      default:         step = 7'd0;
+      default:         step = 6'd0;
     endcase
   end
 
@@ -407,10 +421,10 @@ module fhc_unpacker
   logic  land_in_second;
   item_t incoming;
   logic  predecessor_section;
-  logic [6:0] predecessor_final;
+  logic [5:0] predecessor_final;
   logic [4:0] in_width;
   logic [6:0] prb_nibbles;
-  logic [6:0] lead;
+  logic [5:0] lead;
 
   assign land_in_second = ~pop_second & (pop_item ? item1_valid : item0_valid);
   assign queue_room = ~(item0_valid & item1_valid) | pop_item;
@@ -433,7 +447,7 @@ module fhc_unpacker
 
   always_comb begin
     in_width = desc.in_method ? desc.in_width : 5'd16;
-    lead = desc.dynamic ? 7'd12 : 7'd8;
+    lead = desc.dynamic ? 6'd12 : 6'd8;
     incoming = '0;
     incoming.pending = 1'b1;
     incoming.fresh = 1'b1;
@@ -445,10 +459,10 @@ module fhc_unpacker
     incoming.in_width = desc.in_width;
     incoming.out_method = desc.out_method;
     incoming.out_width = desc.out_width;
-    incoming.part_step = 7'(in_width) * 7'(LANES / 4);
-    incoming.first_step = incoming.part_step + (desc.in_method ? 7'd2 : 7'd0);
-    incoming.final_step = (desc.prb_count == '0) ? 7'd0 : incoming.part_step;
-    prb_nibbles = 7'(PARTS) * incoming.part_step + (desc.in_method ? 7'd2 : 7'd0);
+    incoming.part_step = 6'(in_width) * 6'(LANES / 4);
+    incoming.first_step = incoming.part_step + (desc.in_method ? 6'd2 : 6'd0);
+    incoming.final_step = (desc.prb_count == '0) ? 6'd0 : incoming.part_step;
+    prb_nibbles = 7'(PARTS) * {1'b0, incoming.part_step} + (desc.in_method ? 7'd2 : 7'd0);
     incoming.cross_one = (prb_nibbles >= 7'd65) ? 7'd0 : 7'd65 - prb_nibbles;
     incoming.cross_two = 7'(8'd129 - {1'b0, prb_nibbles});
     if (land_in_second && predecessor_section) begin
@@ -545,14 +559,46 @@ module fhc_unpacker
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic item0_load;
+  logic item0_clock;
+  logic item1_clock;
+  logic stage_clock;
+
+  assign item0_load = pop_item | desc_to_queue | issue_part | issue_header | load | advance;
+
+  fhc_clock_gate u_item0_gate (
+    .clk         (clk),
+    .enable      (item0_load),
+    .test_enable (scan_en),
+    .gated_clk   (item0_clock)
+  );
+
+  fhc_clock_gate u_item1_gate (
+    .clk         (clk),
+    .enable      (desc_to_queue),
+    .test_enable (scan_en),
+    .gated_clk   (item1_clock)
+  );
+
+  fhc_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (desc_to_stage),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge item0_clock) begin
     item0 <= item0_next;
+  end
+
+  always_ff @(posedge item1_clock) begin
     item1 <= item1_next;
-    if (desc_to_stage) begin
-      stage_vlan <= desc.vlan;
-      stage_check_length <= desc.check_length;
-      stage_message_end <= desc.message_end;
-    end
+  end
+
+  always_ff @(posedge stage_clock) begin
+    stage_vlan <= desc.vlan;
+    stage_check_length <= desc.check_length;
+    stage_message_end <= desc.message_end;
   end
 
   // frame state
@@ -579,7 +625,7 @@ module fhc_unpacker
 
       if (open_frame || end_frame) begin
         tail_popped <= 1'b0;
-      end else if (advance && crossing && last0) begin
+      end else if (pop_crossing && last0) begin
         tail_popped <= 1'b1;
       end
 
@@ -602,7 +648,7 @@ module fhc_unpacker
   end
 
   always_ff @(posedge clk) begin
-    if (advance && crossing && last0) begin
+    if (pop_crossing && last0) begin
       tail_length <= head_beat_length[0];
       tail_malformed <= head_beat_malformed[0];
     end
@@ -622,20 +668,20 @@ module fhc_unpacker
   end
 
   // start offset copies, each with its own adder so that synthesis keeps them apart
-  assign control_sum = start_control + step;
+  assign control_sum = start_control[5:0] + step;
 
   always_ff @(posedge clk) begin
     if (load) begin
       start_control <= load_value;
     end else if (advance) begin
-      start_control <= {1'b0, control_sum[5:0]};
+      start_control <= {1'b0, control_sum};
     end
   end
 
   for (genvar copy = 0; copy < REPLICAS; copy++) begin : offset
     logic [5:0] sum;
 
-    assign sum = start_copy[copy][5:0] + step[5:0];
+    assign sum = start_copy[copy][5:0] + step;
 
     always_ff @(posedge clk) begin
       if (load) begin
@@ -647,31 +693,28 @@ module fhc_unpacker
   end
 
   // nibble shift over head entries 0 and 1, most significant shift first
-  logic [511:0] window;
-
-  assign window = {head_beat_data[0], head_beat_data[1]};
-
   for (genvar level = LEVELS - 1; level >= 0; level--) begin : shift
     localparam int WIDTH = PART_NIBBLES + (1 << level) - 1;
-    localparam int INPUT_WIDTH = PART_NIBBLES + (2 << level) - 1;
+    localparam int INPUT_WIDTH = (level == LEVELS - 1) ? PART_NIBBLES + LOAD_LIMIT : PART_NIBBLES + (2 << level) - 1;
     logic [WIDTH-1:0][3:0] nibbles;
     logic [INPUT_WIDTH-1:0][3:0] source;
 
     if (level == LEVELS - 1) begin : from_window
       for (genvar i = 0; i < INPUT_WIDTH; i++) begin : column
-        if (i < 128) begin : in_window
-          assign source[i] = window[511 - 4 * i -: 4];
-        end else begin : past_window
-          assign source[i] = 4'd0;
-        end
+        assign source[i] = head_beat_data[i / 64][255 - 4 * (i % 64) -: 4];
       end
     end else begin : from_level
       assign source = shift[level + 1].nibbles;
     end
 
+    // offsets of 64 and more only follow a load (at most LOAD_LIMIT), and the top columns never take the 64 shift
     for (genvar i = 0; i < WIDTH; i++) begin : column
       localparam int COPY = i * REPLICAS / WIDTH;
-      assign nibbles[i] = start_copy[COPY][level] ? source[i + (1 << level)] : source[i];
+      if (level == LEVELS - 1 && i > PART_NIBBLES - 1 + LOAD_LIMIT - 64) begin : unshifted
+        assign nibbles[i] = source[i];
+      end else begin : shifted
+        assign nibbles[i] = start_copy[COPY][level] ? source[i + (1 << level)] : source[i];
+      end
     end
   end
 
@@ -823,13 +866,20 @@ module fhc_unpacker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue_pass) begin
-      pass_data <= to_stream(head_beat_data[0]);
-      pass_count <= head_beat_count[0];
-      pass_last <= last0;
-      pass_cause <= (last0 && head_beat_malformed[0]) ? CAUSE_MALFORMED : CAUSE_NONE;
-    end
+  logic pass_clock;
+
+  fhc_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (issue_pass),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clock)
+  );
+
+  always_ff @(posedge pass_clock) begin
+    pass_data <= to_stream(head_beat_data[0]);
+    pass_count <= head_beat_count[0];
+    pass_last <= last0;
+    pass_cause <= (last0 && head_beat_malformed[0]) ? CAUSE_MALFORMED : CAUSE_NONE;
   end
 
 endmodule
