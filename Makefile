@@ -3,12 +3,15 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
 
-.PHONY: test function model-test early check-floorplan signoff clean
+.PHONY: test function model-test lanes-check vectors clean
 
-test: model-test function place early check-floorplan
+test: model-test lanes-check function place early check-floorplan
 
 model-test:
 	$(PYTHON) -m unittest model.test_model
+
+lanes-check:
+	tests/elaboration/check_lanes.sh
 
 vectors:
 	$(PYTHON) tests/cases/generate.py

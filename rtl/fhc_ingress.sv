@@ -34,6 +34,21 @@ module fhc_ingress (
   import fhc_pkg::*;
 
   localparam int DEPTH = INGRESS_DEPTH;
+  localparam int HEAD = 3;
+  localparam int AHEAD = 2;
+  localparam int SLICES = 5;
+
+  typedef struct packed {
+    logic [255:0] data;
+    logic         last;
+    logic [5:0]   count;
+    logic [15:0]  frame_length;
+    logic         malformed;
+  } beat_t;
+
+  localparam int WORD_BITS = $bits(beat_t);
+  localparam int STATUS_BITS = 23;
+  localparam int SLICE_BITS = WORD_BITS / SLICES;
 
   logic [255:0]            edge_data;
   logic [31:0]             edge_keep;
@@ -47,10 +62,12 @@ module fhc_ingress (
   logic [DEPTH-1:0]        entry_malformed;
   logic [DEPTH-1:0]        beat_clock;
   logic [DEPTH-1:0]        status_clock;
+  beat_t [DEPTH-1:0]       entry_word;
+  beat_t                   incoming;
+  beat_t [HEAD-1:0]        head_word;
+  beat_t [AHEAD-1:0]       parser_word;
 
   logic [2:0]              write_pointer;
-  logic [2:0]              parser_pointer;
-  logic [2:0]              read_pointer;
   logic [3:0]              entries_held;
 
   logic [3:0][3:0]         keep_partial;
@@ -190,47 +207,267 @@ module fhc_ingress (
     end
   end
 
-  // pointers and fill levels
+  // write pointer and occupancy, head_pop only picks among precomputed values
+  logic [3:0] held_after [3];
+  logic       head_pop_any;
+  logic       head_pop_two;
+
+  assign head_pop_any = |head_pop;
+  assign head_pop_two = head_pop == 2'd2;
+
+  for (genvar amount = 0; amount < 3; amount++) begin : held
+    assign held_after[amount] = entries_held + 4'(edge_valid) - 4'(amount);
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
-      parser_pointer <= '0;
-      read_pointer <= '0;
       entries_held <= '0;
-      parser_beats_ahead <= '0;
-      head_count <= '0;
     end else begin
       write_pointer <= write_pointer + 3'(edge_valid);
-      parser_pointer <= parser_pointer + 3'(parser_advance);
-      read_pointer <= read_pointer + 3'(head_pop);
-      entries_held <= entries_held + 4'(edge_valid) - 4'(head_pop);
-      parser_beats_ahead <= parser_beats_ahead + 4'(pending_valid) - 4'(parser_advance);
-      head_count <= head_count + 4'(pending_valid) - 4'(head_pop);
+      if (head_pop_two) begin
+        entries_held <= held_after[2];
+      end else if (head_pop_any) begin
+        entries_held <= held_after[1];
+      end else begin
+        entries_held <= held_after[0];
+      end
     end
   end
 
-  // parser side
-  for (genvar k = 0; k < 2; k++) begin : parser_side
-    logic [2:0] slot;
-    assign slot = parser_pointer + 3'(k);
-    assign parser_beat_data[k] = entry_data[slot];
-    assign parser_beat_last[k] = entry_last[slot];
-    assign parser_beat_count[k] = entry_count[slot];
-    assign parser_beat_frame_length[k] = entry_frame_length[slot];
-    assign parser_beat_malformed[k] = entry_malformed[slot];
-    assign parser_beat_valid[k] = parser_beats_ahead > 4'(k);
+  // entries as words
+  assign incoming = {to_stream(edge_data), edge_last, beat_bytes, frame_length, beat_malformed};
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : word
+    assign entry_word[slot] = {entry_data[slot], entry_last[slot], entry_count[slot], entry_frame_length[slot],
+                               entry_malformed[slot]};
   end
 
-  // unpacker side
-  for (genvar k = 0; k < 3; k++) begin : head_side
-    logic [2:0] slot;
-    assign slot = read_pointer + 3'(k);
-    assign head_beat_data[k] = entry_data[slot];
-    assign head_beat_last[k] = entry_last[slot];
-    assign head_beat_count[k] = entry_count[slot];
-    assign head_beat_frame_length[k] = entry_frame_length[slot];
-    assign head_beat_malformed[k] = entry_malformed[slot];
-    assign head_beat_valid[k] = head_count > 4'(k);
+  // reader windows
+  // Every position holds the entry of its own slot in registers, is refilled from SIZE slots further on when
+  // popped, and follows any write into its slot. Outputs rotate over the positions through one mux level whose
+  // selects are replicated registers, SLICE_BITS loads a bit.
+  for (genvar reader = 0; reader < 2; reader++) begin : window
+    localparam int SIZE = (reader == 0) ? HEAD : AHEAD;
+    localparam int COPIES = SIZE * SLICES;
+
+    logic [1:0]                  pop;
+    logic                        pop_any;
+    logic                        pop_two;
+    logic [3:0]                  count;
+    logic [3:0]                  count_after [3];
+    logic [SIZE-1:0]             valid;
+    logic [SIZE-1:0]             valid_after [3];
+    logic [COPIES:0][SIZE-1:0]   offset;
+    logic [SIZE-1:0]             oldest;
+    logic                        offset_clock;
+    beat_t [SIZE-1:0]            held_word;
+    beat_t [SIZE-1:0]            presented;
+
+    assign pop = (reader == 0) ? head_pop : parser_advance;
+    assign pop_any = |pop;
+    assign pop_two = pop == 2'd2;
+
+    // fill level and valid flags
+    for (genvar amount = 0; amount < 3; amount++) begin : after
+      assign count_after[amount] = count + 4'(pending_valid) - 4'(amount);
+      for (genvar k = 0; k < SIZE; k++) begin : flag
+        assign valid_after[amount][k] = count_after[amount] > 4'(k);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        count <= '0;
+        valid <= '0;
+      end else if (pop_two) begin
+        count <= count_after[2];
+        valid <= valid_after[2];
+      end else if (pop_any) begin
+        count <= count_after[1];
+        valid <= valid_after[1];
+      end else begin
+        count <= count_after[0];
+        valid <= valid_after[0];
+      end
+    end
+
+    // oldest position, one-hot, one copy for each output slice and one for the refills
+    fhc_clock_gate u_offset_gate (
+      .clk         (clk),
+      .enable      (rst | pop_any),
+      .test_enable (scan_en),
+      .gated_clk   (offset_clock)
+    );
+
+    for (genvar copy = 0; copy <= COPIES; copy++) begin : offset_copy
+      (* keep *) logic [SIZE-1:0] value;
+      logic [SIZE-1:0] step_one;
+      logic [SIZE-1:0] step_two;
+
+      for (genvar position = 0; position < SIZE; position++) begin : rotate
+        assign step_one[(position + 1) % SIZE] = value[position];
+        assign step_two[(position + 2) % SIZE] = value[position];
+      end
+
+      always_ff @(posedge offset_clock) begin
+        if (rst) begin
+          value <= SIZE'(1);
+        end else if (pop_two) begin
+          value <= step_two;
+        end else begin
+          value <= step_one;
+        end
+      end
+
+      assign offset[copy] = value;
+    end
+
+    assign oldest = offset[COPIES];
+
+    // positions
+    for (genvar position = 0; position < SIZE; position++) begin : entry
+      logic                             refill;
+      logic                             select_clock;
+      logic                             held_beat_clock;
+      logic                             held_status_clock;
+      logic [2:0]                       slot;
+      logic [2:0]                       refill_slot;
+      logic [SLICES-1:0][DEPTH-1:0]     refill_select;
+      logic                             data_hit;
+      logic                             data_refill_hit;
+      logic                             status_hit;
+      logic                             status_refill_hit;
+      beat_t                            refill_word;
+      logic [STATUS_BITS-1:0]           held_status;
+      logic [WORD_BITS-1:STATUS_BITS]   held_beat;
+
+      // a pop of 1 moves the oldest position on, a pop of 2 also the one after it
+      assign refill = (oldest[position] & pop_any) | (oldest[(position + SIZE - 1) % SIZE] & pop_two);
+
+      fhc_clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (rst | refill),
+        .test_enable (scan_en),
+        .gated_clk   (select_clock)
+      );
+
+      always_ff @(posedge select_clock) begin
+        if (rst) begin
+          slot <= 3'(position);
+        end else begin
+          slot <= slot + 3'(SIZE);
+        end
+      end
+
+      assign refill_slot = slot + 3'(SIZE);
+
+      for (genvar copy = 0; copy < SLICES; copy++) begin : select_copy
+        (* keep *) logic [DEPTH-1:0] value;
+
+        always_ff @(posedge select_clock) begin
+          if (rst) begin
+            value <= DEPTH'(1) << (position + SIZE);
+          end else begin
+            value <= {value[DEPTH-SIZE-1:0], value[DEPTH-1:DEPTH-SIZE]};
+          end
+        end
+
+        assign refill_select[copy] = value;
+      end
+
+      // refill mux, one select copy a slice
+      for (genvar part = 0; part < SLICES; part++) begin : refill_slice
+        always_comb begin
+          refill_word[part * SLICE_BITS +: SLICE_BITS] = '0;
+          for (int source = 0; source < DEPTH; source++) begin
+            refill_word[part * SLICE_BITS +: SLICE_BITS] |= {SLICE_BITS{refill_select[part][source]}}
+                                                            & entry_word[source][part * SLICE_BITS +: SLICE_BITS];
+          end
+        end
+      end
+
+      // A write never lands in a slot that its reader pops in the same cycle, because a popped entry is held
+      // and complete. So the bypass selects below carry no pop term and only the clock enables see the pop.
+      assign data_hit = edge_valid & (write_pointer == slot);
+      assign data_refill_hit = edge_valid & (write_pointer == refill_slot);
+      assign status_hit = pending_valid & (pending_slot == slot);
+      assign status_refill_hit = pending_valid & (pending_slot == refill_slot);
+
+      fhc_clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (refill | data_hit),
+        .test_enable (scan_en),
+        .gated_clk   (held_beat_clock)
+      );
+
+      fhc_clock_gate u_status_gate (
+        .clk         (clk),
+        .enable      (refill | status_hit),
+        .test_enable (scan_en),
+        .gated_clk   (held_status_clock)
+      );
+
+      always_ff @(posedge held_beat_clock) begin
+        if (data_hit || data_refill_hit) begin
+          held_beat <= incoming[WORD_BITS-1:STATUS_BITS];
+        end else begin
+          held_beat <= refill_word[WORD_BITS-1:STATUS_BITS];
+        end
+      end
+
+      always_ff @(posedge held_status_clock) begin
+        if (status_hit || status_refill_hit) begin
+          held_status <= incoming[STATUS_BITS-1:0];
+        end else begin
+          held_status <= refill_word[STATUS_BITS-1:0];
+        end
+      end
+
+      assign held_word[position] = {held_beat, held_status};
+    end
+
+    // output k is the position k after the oldest
+    for (genvar k = 0; k < SIZE; k++) begin : view
+      for (genvar part = 0; part < SLICES; part++) begin : view_slice
+        localparam int COPY = k * SLICES + part;
+
+        always_comb begin
+          presented[k][part * SLICE_BITS +: SLICE_BITS] = '0;
+          for (int position = 0; position < SIZE; position++) begin
+            presented[k][part * SLICE_BITS +: SLICE_BITS] |= {SLICE_BITS{offset[COPY][(position + SIZE - k) % SIZE]}}
+                                                             & held_word[position][part * SLICE_BITS +: SLICE_BITS];
+          end
+        end
+      end
+    end
+
+    if (reader == 0) begin : unpacker_side
+      assign head_word = presented;
+      assign head_beat_valid = valid;
+      assign head_count = count;
+    end else begin : parser_side
+      assign parser_word = presented;
+      assign parser_beat_valid = valid;
+      assign parser_beats_ahead = count;
+    end
+  end
+
+  // ports
+  for (genvar k = 0; k < AHEAD; k++) begin : parser_port
+    assign parser_beat_data[k] = parser_word[k].data;
+    assign parser_beat_last[k] = parser_word[k].last;
+    assign parser_beat_count[k] = parser_word[k].count;
+    assign parser_beat_frame_length[k] = parser_word[k].frame_length;
+    assign parser_beat_malformed[k] = parser_word[k].malformed;
+  end
+
+  for (genvar k = 0; k < HEAD; k++) begin : head_port
+    assign head_beat_data[k] = head_word[k].data;
+    assign head_beat_last[k] = head_word[k].last;
+    assign head_beat_count[k] = head_word[k].count;
+    assign head_beat_frame_length[k] = head_word[k].frame_length;
+    assign head_beat_malformed[k] = head_word[k].malformed;
   end
 
 endmodule

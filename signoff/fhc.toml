@@ -32,28 +32,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
-# scan shift runs the stream and register ports as plain inputs and outputs of the shift clock
+# in scan shift the stream and register ports keep their functional budgets against the shift clocks
 [[timing.port]]
 name = "s_axis_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "m_axis_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "apb_*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
