@@ -84,6 +84,11 @@ module fhc_parser (
   logic [8:0]    base_q;
   logic [8:0]    carrier_q;
   logic          flow_passes;
+  logic          flow_arrives;
+  logic          flow_transforms;
+  logic          early_lookup;
+  logic [8:0]    carrier_now;
+  logic [8:0]    section_base;
   logic          frame_transforms;
   cause_e        frame_cause;
 
@@ -136,6 +141,8 @@ module fhc_parser (
   logic          size_overrun_q;
   logic          section_last_q;
   logic          section_error;
+  logic          early_check;
+  logic          section_check;
   logic [3:0]    out_code;
   logic          out_method;
   logic [4:0]    out_width;
@@ -204,6 +211,14 @@ module fhc_parser (
     end
   end
 
+  // the first section is looked up as the flow entry arrives when its header is already captured
+  assign flow_arrives = (state == STATE_FLOW_WAIT) & flow_valid;
+  assign flow_transforms = flow_entry[FLOW_VALID]
+                         & (flow_entry[FLOW_ACTION_LSB +: 2] == ACTION_EXPAND
+                            || flow_entry[FLOW_ACTION_LSB +: 2] == ACTION_RECOMPRESS)
+                         & ~concatenated_q & ~short_payload_q;
+  assign early_lookup = flow_arrives & flow_transforms & header_captured;
+
   assign flow_passes = flow_present_q & (action_q == ACTION_PASS || action_q == 2'd3);
   assign frame_transforms = flow_present_q & ~flow_passes & ~concatenated_q & ~short_payload_q;
 
@@ -246,8 +261,10 @@ module fhc_parser (
     end
   end
 
+  assign carrier_now = flow_arrives ? flow_entry[FLOW_CARRIER_LSB +: 9] : carrier_q;
+
   always_ff @(posedge clk) begin
-    prb_count_q <= (header_q[23:16] == 8'd0) ? carrier_q : {1'b0, header_q[23:16]};
+    prb_count_q <= (header_q[23:16] == 8'd0) ? carrier_now : {1'b0, header_q[23:16]};
     prb_count3_q <= 11'(prb_count_q) + {1'b0, prb_count_q, 1'b0};
     prb_count9_q <= {1'b0, prb_count_q, 3'd0} + 13'(prb_count_q);
     prb_count47_q <= {prb_count_q, 5'd0} + {1'b0, prb_count_q, 4'd0} - 15'(prb_count_q);
@@ -261,8 +278,10 @@ module fhc_parser (
 
   // the first section is looked up while its frame descriptor waits
   assign section_req = (state == STATE_REQUEST)
+                     | early_lookup
                      | ((state == STATE_DECIDE) & frame_transforms & header_captured & ~lookup_issued);
-  assign section_index = base_q + header_q[44:36];
+  assign section_base = flow_arrives ? flow_entry[FLOW_BASE_LSB +: 9] : base_q;
+  assign section_index = section_base + header_q[44:36];
 
   assign in_code_select = dynamic_q ? header_q[15:12] : section_entry[SEC_WIDTH_LSB +: 4];
   assign in_method_select = dynamic_q ? header_q[11:8] : section_entry[SEC_METHOD_LSB +: 4];
@@ -291,6 +310,15 @@ module fhc_parser (
       entry_out_code_q <= section_entry[SEC_OUT_WIDTH_LSB +: 4];
       in_method_q <= in_method_select;
       in_width_q <= in_width_select;
+    end
+  end
+
+  // a dynamic header gives the size before its entry arrives, so the check can run in the entry's cycle
+  assign early_check = (state == STATE_WAIT) & section_valid & dynamic_q;
+  assign section_check = (state == STATE_CHECK) | early_check;
+
+  always_ff @(posedge clk) begin
+    if (section_valid || dynamic_q) begin
       if (in_method_select == 4'd0) begin
         section_bytes <= prb_count47_q;
       end else if (in_code_select == 4'd0) begin
@@ -310,7 +338,7 @@ module fhc_parser (
 
   // the subtraction gets a cycle of its own before the descriptor is pushed
   always_ff @(posedge clk) begin
-    if (state == STATE_CHECK) begin
+    if (section_check) begin
       header_overrun_q <= header_overrun;
       size_overrun_q <= $signed(remaining_after_prb_count) < $signed(18'(section_bytes));
       section_last_q <= remaining_after_prb_count == 18'(section_bytes);
@@ -447,7 +475,9 @@ module fhc_parser (
       end
 
       STATE_WAIT: begin
-        if (section_valid) begin
+        if (early_check) begin
+          state_next = STATE_FINISH;
+        end else if (section_valid) begin
           state_next = STATE_CHECK;
         end
       end
@@ -529,7 +559,7 @@ module fhc_parser (
       offset_q <= vlan_tagged ? 17'd30 : 17'd26;
     end else if (state == STATE_HEAD) begin
       remaining_q <= 17'(payload_size_q) - 17'd8;
-    end else if (state == STATE_CHECK) begin
+    end else if (section_check) begin
       offset_q <= offset_after_prb_count + 17'(section_bytes);
       remaining_q <= remaining_after;
     end else if (state == STATE_EXTRACT || state == STATE_FINISH) begin
@@ -538,7 +568,7 @@ module fhc_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || state == STATE_FRAME || state == STATE_CHECK) begin
+    if (rst || state == STATE_FRAME || section_check) begin
       header_captured <= 1'b0;
     end else if (capture) begin
       header_captured <= 1'b1;
@@ -548,7 +578,7 @@ module fhc_parser (
   always_ff @(posedge clk) begin
     if (rst || state == STATE_FRAME) begin
       lookup_issued <= 1'b0;
-    end else if (state == STATE_DECIDE && section_req) begin
+    end else if (early_lookup || (state == STATE_DECIDE && section_req)) begin
       lookup_issued <= 1'b1;
     end
   end

@@ -375,6 +375,11 @@ module fhc_unpacker
           end
         end
       endcase
+    end else if (between_frames && next_frame_ready) begin
+      // a first section that comes after the frame before has closed loads as it lands
+      load = 1'b1;
+      load_value = load_start(stage_vlan, desc.dynamic);
+      open_from_incoming = 1'b1;
     end
 
     // frame end on the last token
