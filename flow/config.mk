@@ -24,8 +24,9 @@ export SS_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FF_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-# Taps, the scan swap and placement buffers add about two points, which brings cells, taps and macros to 46% of the core.
-export CORE_UTILIZATION = 44
+# Taps, the scan swap and placement buffers added 3.7 points to the synthesized 44% (run first-placement), so the
+# core is sized at 42.4% of the synthesized area to bring cells, taps and macros to 46% after placement.
+export CORE_UTILIZATION = 42.4
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 2
 export POST_FLOORPLAN_TCL = $(FHC_FLOW)/scan_swap.tcl
