@@ -52,7 +52,8 @@ module fhc_lane
   logic [5:0]  fill_start;
   logic [30:0] fill;
   logic [30:0] extended;
-  logic        expand_overflow;
+  logic [3:0]  high_any;
+  logic [3:0]  high_all;
 
   always_comb begin
     input_width = 5'd16;
@@ -68,18 +69,27 @@ module fhc_lane
       fill[bit_index] = 6'(bit_index) >= fill_start;
     end
     extended = raw_shifted | ({31{input_sign}} & fill);
-    expand_overflow = |extended[30:15] & ~&extended[30:15];
+    for (int group = 0; group < 4; group++) begin
+      high_any[group] = |extended[15 + 4 * group +: 4];
+      high_all[group] = &extended[15 + 4 * group +: 4];
+    end
   end
 
+  // Bits 30:15 are reduced in groups of four here and finished in the next stage, to shorten the first stage.
   logic [15:0] expanded_value;
-  logic        expanded_overflow;
+  logic [3:0]  expanded_any;
+  logic [3:0]  expanded_all;
   logic        expanded_sign;
+  logic        expanded_overflow;
 
   always_ff @(posedge stage_clock[1]) begin
     expanded_value <= extended[15:0];
-    expanded_overflow <= expand_overflow;
+    expanded_any <= high_any;
+    expanded_all <= high_all;
     expanded_sign <= input_sign;
   end
+
+  assign expanded_overflow = |expanded_any & ~&expanded_all;
 
   // saturation and significant bits
   function automatic logic [4:0] significant_bits(input logic [15:0] number);

@@ -42,6 +42,8 @@ module fhc_outbuf
   localparam int HOLD_FIFO_BEATS = 4;
   localparam int HOLD_FREE_BEATS = 48;
   localparam int HOLD_FREE_RECORDS = 4;
+  localparam int HEAD_SLICES = 4;
+  localparam int SLICE_BITS = 256 / HEAD_SLICES;
 
   // accepted beats of the open frame
   logic [9:0] allocate_pointer;
@@ -129,7 +131,6 @@ module fhc_outbuf
     first_data = accept_first ? write_data[0] : write_data[1];
     newest_index = push_index - 3'd1;
     last_push_index = push_index + {1'b0, push_count} - 3'd1;
-    head_data = fifo_data[pop_index];
     head_address = fifo_address[pop_index];
     pop = fifo_count != 4'd0 && head_address[0] == phase;
     close_on_push = record_push && push_count != 2'd0;
@@ -180,6 +181,28 @@ module fhc_outbuf
         fifo_closes[entry] <= close_on_push && 3'(entry) == last_push_index;
       end else if (close_newest && 3'(entry) == newest_index) begin
         fifo_closes[entry] <= 1'b1;
+      end
+    end
+  end
+
+  // head word through one-hot selects, one copy for each slice of 64 bits
+  // The keep attribute stops synthesis from merging the copies back into one net of high fanout.
+  for (genvar slice = 0; slice < HEAD_SLICES; slice++) begin : head_slice
+    (* keep *) logic [WFIFO_DEPTH-1:0] pop_select;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        pop_select <= WFIFO_DEPTH'(1);
+      end else if (pop) begin
+        pop_select <= {pop_select[WFIFO_DEPTH-2:0], pop_select[WFIFO_DEPTH-1]};
+      end
+    end
+
+    always_comb begin
+      head_data[SLICE_BITS * slice +: SLICE_BITS] = '0;
+      for (int entry = 0; entry < WFIFO_DEPTH; entry++) begin
+        head_data[SLICE_BITS * slice +: SLICE_BITS] = head_data[SLICE_BITS * slice +: SLICE_BITS]
+                                                     | ({SLICE_BITS{pop_select[entry]}} & fifo_data[entry][SLICE_BITS * slice +: SLICE_BITS]);
       end
     end
   end

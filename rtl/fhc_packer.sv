@@ -42,6 +42,7 @@ module fhc_packer
   localparam int CONTENT_BITS    = 56 + VALUE_BITS;
   localparam int CONTENT_NIBBLES = CONTENT_BITS / 4;
   localparam int LEVELS          = 6;
+  localparam int SLICE_BITS      = 256 / REPLICAS;
 
   // compaction: every width places lane k at bit k*w of the part
   logic                  is_part;
@@ -135,8 +136,6 @@ module fhc_packer
 
   always_ff @(posedge content_clock) begin
     one_kind <= lanes_token.kind;
-    one_frame_start <= lanes_token.frame_start & (lanes_token.kind != TOKEN_END);
-    one_vlan <= lanes_token.vlan;
     one_section_start <= has_section_header;
     one_prb_start <= is_part & (lanes_token.part == 2'd0);
     one_frame_end <= lanes_token.frame_end & (lanes_token.kind != TOKEN_END);
@@ -144,6 +143,20 @@ module fhc_packer
     one_cause <= lanes_token.cause;
     one_content <= content;
     one_length <= content_length;
+  end
+
+  // stage one control copies
+  // The keep attribute stops synthesis from merging the copies back into one net of high fanout.
+  logic                one_frame_start_total;
+  logic [REPLICAS-1:0] one_frame_start_copy;
+  logic [REPLICAS-1:0] one_vlan_copy;
+  logic [REPLICAS-1:0] one_data_copy;
+  logic [REPLICAS-1:0] one_end_copy;
+
+  (* keep *) always_ff @(posedge content_clock) begin
+    one_frame_start <= lanes_token.frame_start & (lanes_token.kind != TOKEN_END);
+    one_vlan <= lanes_token.vlan;
+    one_frame_start_total <= lanes_token.frame_start & (lanes_token.kind != TOKEN_END);
   end
 
   // fill offset in nibbles, one copy for control and one for each network slice
@@ -182,20 +195,39 @@ module fhc_packer
   end
 
   logic [REPLICAS-1:0][5:0] fill_select;
+  logic [REPLICAS-1:0]      slice_full;
 
+  // offsets with their own copies of the stage one controls, one set for each slice
   for (genvar copy = 0; copy < REPLICAS; copy++) begin : offset
     logic [5:0] base;
-    logic [5:0] sum;
+    logic [6:0] sum;
 
-    assign base = one_frame_start ? frame_header_length[5:0] : fill_copy[copy];
-    assign sum = base + one_length[5:0];
+    (* keep *) always_ff @(posedge content_clock) begin
+      one_frame_start_copy[copy] <= lanes_token.frame_start & (lanes_token.kind != TOKEN_END);
+      one_vlan_copy[copy] <= lanes_token.vlan;
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        one_data_copy[copy] <= 1'b0;
+        one_end_copy[copy] <= 1'b0;
+      end else begin
+        one_data_copy[copy] <= lanes_valid & (lanes_token.kind != TOKEN_END);
+        one_end_copy[copy] <= lanes_valid & (lanes_token.kind == TOKEN_END);
+      end
+    end
+
+    // frame header of 52 or 60 nibbles
+    assign base = one_frame_start_copy[copy] ? {2'b11, one_vlan_copy[copy], 3'b100} : fill_copy[copy];
+    assign sum = {1'b0, base} + {1'b0, one_length[5:0]};
     assign fill_select[copy] = base;
+    assign slice_full[copy] = one_data_copy[copy] & sum[6];
 
     always_ff @(posedge window_clock) begin
-      if (one_end) begin
+      if (one_end_copy[copy]) begin
         fill_copy[copy] <= 6'd0;
       end else begin
-        fill_copy[copy] <= sum;
+        fill_copy[copy] <= sum[5:0];
       end
     end
   end
@@ -246,31 +278,35 @@ module fhc_packer
   end
 
   // open beat in stream order
-  logic [255:0] window;
-  logic [255:0] header_window;
+  logic [255:0] vlan_header;
+  logic [255:0] plain_header;
   logic [255:0] merged;
 
-  always_comb begin
-    header_window = '0;
-    if (one_vlan) begin
-      header_window[255 -: 240] = header;
-    end else begin
-      header_window[255 -: 208] = header[239:32];
+  assign vlan_header = {header, 16'd0};
+  assign plain_header = {header[239:32], 48'd0};
+
+  for (genvar copy = 0; copy < REPLICAS; copy++) begin : window_slice
+    localparam int TOP = 255 - copy * SLICE_BITS;
+    logic [SLICE_BITS-1:0] header_slice;
+    logic [SLICE_BITS-1:0] open_slice;
+    logic [SLICE_BITS-1:0] window;
+
+    assign header_slice = one_vlan_copy[copy] ? vlan_header[TOP -: SLICE_BITS] : plain_header[TOP -: SLICE_BITS];
+    assign open_slice = one_frame_start_copy[copy] ? header_slice : window;
+    assign merged[TOP -: SLICE_BITS] = open_slice | placed[256 + TOP -: SLICE_BITS];
+
+    always_ff @(posedge window_clock) begin
+      if (one_end_copy[copy]) begin
+        window <= '0;
+      end else if (slice_full[copy]) begin
+        window <= placed[TOP -: SLICE_BITS];
+      end else begin
+        window <= merged[TOP -: SLICE_BITS];
+      end
     end
-    merged = (one_frame_start ? header_window : window) | placed[511:256];
   end
 
   assign header_pop = one_data & one_frame_start & header_valid;
-
-  always_ff @(posedge window_clock) begin
-    if (one_end) begin
-      window <= '0;
-    end else if (beat_full) begin
-      window <= placed[255:0];
-    end else begin
-      window <= merged;
-    end
-  end
 
   // frame totals
   logic        frame_open;
@@ -292,7 +328,7 @@ module fhc_packer
   assign nibbles_next = nibbles_sum[17] ? '1 : nibbles_sum[16:0];
 
   always_comb begin
-    if (one_frame_start) begin
+    if (one_frame_start_total) begin
       section_next = {15'd0, one_section_start};
       prb_next = {15'd0, one_prb_start};
       saturated_next = {11'd0, one_saturated};
@@ -335,7 +371,8 @@ module fhc_packer
   logic              padded;
   logic              short_beat;
   logic [1:0]        beat_write;
-  logic [1:0][255:0] beat_data;
+  logic [255:0]      first_data;
+  logic [255:0]      second_data;
   logic              frame_end;
   logic              transform_end;
   logic [5:0]        last_count;
@@ -347,10 +384,23 @@ module fhc_packer
   assign short_beat = frame_bytes < 16'd32;
 
   // beat data leaves in tdata byte order
+  logic [255:0] merged_data;
+
+  assign merged_data = to_stream(merged);
+
+  // the byte swap puts stream slice copy in tdata slice REPLICAS - 1 - copy
+  for (genvar copy = 0; copy < REPLICAS; copy++) begin : first_slice
+    localparam int TOP = (REPLICAS - copy) * SLICE_BITS - 1;
+    logic pass_select;
+
+    assign pass_select = pass_valid & ~one_end_copy[copy] & ~(one_data_copy[copy] & one_frame_end) & ~slice_full[copy];
+    assign first_data[TOP -: SLICE_BITS] = pass_select ? pass_data[TOP -: SLICE_BITS] : merged_data[TOP -: SLICE_BITS];
+  end
+
+  assign second_data = to_stream(placed[255:0]);
+
   always_comb begin
     beat_write = 2'b00;
-    beat_data[0] = to_stream(merged);
-    beat_data[1] = to_stream(placed[255:0]);
     frame_end = 1'b0;
     last_count = 6'd32;
     if (transform_end) begin
@@ -373,7 +423,6 @@ module fhc_packer
       frame_end = 1'b1;
     end else if (pass_valid) begin
       beat_write = 2'b01;
-      beat_data[0] = pass_data;
       frame_end = pass_last;
       last_count = pass_count;
     end
@@ -410,11 +459,11 @@ module fhc_packer
   );
 
   always_ff @(posedge beat_clock[0]) begin
-    first_beat <= beat_data[0];
+    first_beat <= first_data;
   end
 
   always_ff @(posedge beat_clock[1]) begin
-    second_beat <= beat_data[1];
+    second_beat <= second_data;
   end
 
   assign write_data[0] = first_beat;
