@@ -20,6 +20,7 @@ function:
 	$(SIGNOFF) run signoff/fhc.toml --only lock,design,bench,mutants --out build/signoff/function
 
 include flow/flow.mk
+include flow/image.mk
 
 clean:
 	rm -rf build/flow build/signoff
