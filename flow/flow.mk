@@ -43,3 +43,10 @@ early: place
 check-floorplan: place
 	FHC_ODB=$(FHC_PLACED) FHC_CONFIG=$(FHC_ROOT)/flow/config.mk \
 	  openroad -no_init -no_splash -exit $(FHC_ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: timing
+timing:
+	FHC_ODB=$(FHC_PLACED) FHC_SDC=$(FHC_ROOT)/constraints/fhc_func.sdc FHC_LIBS='$(FHC_LIBS)' \
+	  openroad -no_init -no_splash -exit -threads $(FHC_THREADS) $(FHC_ROOT)/flow/placed_timing.tcl \
+	  > $(FHC_LOGS)/3_3_place_timing.log 2>&1 || { tail -20 $(FHC_LOGS)/3_3_place_timing.log; exit 1; }
+	@grep -E '^(wns|tns|worst slack|group)' $(FHC_LOGS)/3_3_place_timing.log
