@@ -38,6 +38,7 @@ module fhc_tb;
   localparam int SPECIAL_APB_RESET_IN_CLEAR = 8;
   localparam int SPECIAL_CORE_RESET_IN_CLEAR = 9;
   localparam int SPECIAL_STALL_STATUS = 10;
+  localparam int SPECIAL_CORE_RESET_AFTER = 11;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -118,6 +119,7 @@ module fhc_tb;
   bit ingress_gaps = 1'b0;
   bit egress_random = 1'b0;
   bit egress_hold = 1'b0;
+  bit egress_pattern = 1'b0;
   bit apb_abort = 1'b0;
 
   // ingress source state
@@ -141,6 +143,7 @@ module fhc_tb;
   longint measure_first = 0;
   longint measure_last = 0;
   int stall_left = 0;
+  int ready_left = 0;
   int apb_reset_cycles = 0;
 
   function automatic int unsigned random_word();
@@ -275,6 +278,19 @@ module fhc_tb;
       m_axis_tready <= random_word() % 2 == 0;
     end else if (egress_hold) begin
       m_axis_tready <= 1'b0;
+    end else if (egress_pattern) begin
+      // stall and ready runs
+      if (stall_left > 0) begin
+        stall_left--;
+        m_axis_tready <= 1'b0;
+      end else if (ready_left > 0) begin
+        ready_left--;
+        m_axis_tready <= 1'b1;
+      end else begin
+        stall_left = random_word() % 8 == 0 ? 60 + random_word() % 400 : 1 + random_word() % 24;
+        ready_left = 1 + random_word() % (1 + random_word() % 16);
+        m_axis_tready <= 1'b0;
+      end
     end else if (egress_random) begin
       if (stall_left > 0) begin
         stall_left--;
@@ -696,6 +712,15 @@ module fhc_tb;
     end
   endtask
 
+  task automatic core_reset_after(input int delay);
+    waiting_for = $sformatf("a core reset %0d cycles into traffic", delay);
+    wait_clk(delay);
+    #(clk_period * (random_word() % 100) / 100.0);
+    hold_reset(1'b1, 1'b0);
+    accesses_after_core_reset();
+    wait_clear();
+  endtask
+
   task automatic core_reset_in_clear();
     waiting_for = "a core reset during the table clear";
     hold_reset(1'b1, 1'b0);
@@ -771,6 +796,7 @@ module fhc_tb;
       SPECIAL_APB_RESET_IN_CLEAR: apb_reset_in_clear(argument);
       SPECIAL_CORE_RESET_IN_CLEAR: core_reset_in_clear();
       SPECIAL_STALL_STATUS: stall_status();
+      SPECIAL_CORE_RESET_AFTER: core_reset_after(argument);
       default: fail_now($sformatf("unknown special step %0d", code));
     endcase
   endtask
@@ -812,6 +838,7 @@ module fhc_tb;
         STEP_MODE: begin
           ingress_gaps = a[0];
           egress_random = a[1];
+          egress_pattern = a[2];
         end
         default: fail_now($sformatf("step %0d has the unknown opcode %h", index, opcode));
       endcase

@@ -34,10 +34,12 @@ SPECIAL_SWEEP_BOTH = 7
 SPECIAL_APB_RESET_IN_CLEAR = 8
 SPECIAL_CORE_RESET_IN_CLEAR = 9
 SPECIAL_STALL_STATUS = 10
+SPECIAL_CORE_RESET_AFTER = 11
 
 # mode bits
 MODE_INGRESS_GAPS = 1
 MODE_EGRESS_RANDOM = 2
+MODE_EGRESS_PATTERN = 4
 
 FLAG_MEASURED = 1
 
@@ -424,6 +426,50 @@ def mixed_traffic(run, count, short=False):
                                     [(count_, in_method, in_width) for count_ in sections], vlan))
 
 
+def padded_frame(run, flow_index, vlan):
+    # output padded to 60 bytes
+    method = model.METHOD_NONE if run.rng.random() < 0.3 else model.METHOD_BFP
+    return dynamic_frame(run, flow_index, [(1, method, run.rng.randrange(1, 17))], vlan)
+
+
+def padding_frame(run, flow_index, vlan):
+    # input padding up to three beats
+    sections = [(run.rng.randrange(0, 6), model.METHOD_BFP, run.rng.randrange(1, 17))]
+    padding = bytes(run.rng.randrange(256) for _ in range(run.rng.randrange(1, 100)))
+    return dynamic_frame(run, flow_index, sections, vlan, padding)
+
+
+def short_last_frame(run, flow_index, counts, method, vlan):
+    start = run.rng.randrange(16)
+    for step in range(16):
+        try:
+            return shaped_dynamic(run, flow_index, counts, method, (start + step) % 16 + 1, vlan)
+        except ValueError:
+            continue
+    raise RuntimeError(f'no input width gives a short last beat for {counts}')
+
+
+def short_traffic(run, count, flows):
+    rng = run.rng
+    for _ in range(count):
+        choice = rng.random()
+        vlan = rng.random() < 0.5
+        if choice < 0.15:
+            run.frame(ecpri(rng.choice(flows), b'', vlan=vlan, sequence=run.next_sequence()))
+        elif choice < 0.35:
+            run.frame(padded_frame(run, DYNAMIC_FLOW + rng.randrange(1, 5), vlan))
+        elif choice < 0.6:
+            run.frame(padding_frame(run, rng.choice(flows), vlan))
+        elif choice < 0.85:
+            counts = [rng.randrange(4, 12) for _ in range(rng.randrange(1, 3))]
+            method = model.METHOD_NONE if rng.random() < 0.2 else model.METHOD_BFP
+            run.frame(short_last_frame(run, rng.choice(flows), counts, method, vlan))
+        elif choice < 0.95:
+            run.frame(other_frame(run, rng.randrange(40, 200), vlan=vlan))
+        else:
+            run.frame(dynamic_frame(run, NO_FLOW_INDEX, [(2, model.METHOD_BFP, 9)], vlan))
+
+
 def backpressure():
     run = Run('backpressure', 2)
     workload_tables(run)
@@ -443,6 +489,17 @@ def backpressure():
     run.special(SPECIAL_STALL_STATUS)
     run.drain()
     run.read(STATUS_ADDRESS, 1, 1)
+    run.check_counters()
+
+    # short frames behind a stalling egress
+    flows = [DYNAMIC_FLOW + width for width in range(1, 17)] + [EXPAND_FLOW]
+    run.mode(MODE_EGRESS_PATTERN)
+    short_traffic(run, 240, flows)
+    run.drain()
+    run.check_counters()
+    run.mode(MODE_EGRESS_PATTERN | MODE_INGRESS_GAPS)
+    short_traffic(run, 80, flows)
+    run.drain()
     run.check_counters()
     return run
 
@@ -714,21 +771,64 @@ def reset_traffic(run):
     run.send()
 
 
+EDGE_FLOWS = (0, 1, 254, 255)
+EDGE_SECTIONS = (0, 1, 2, 3, 508, 509, 510, 511)
+EDGE_ADDRESSES = [flow_address(index) for index in EDGE_FLOWS] + [section_address(index) for index in EDGE_SECTIONS]
+
+
+def edge_entries(run):
+    # first and last words of each table macro
+    for address in EDGE_ADDRESSES:
+        run.table(address, run.rng.getrandbits(64) | 1 << 63 | 1 << 31)
+
+
 def after_core_reset(run, written):
     # tables and counters read zero after the clear, and an IQ frame then has no flow
     run.core_reset()
-    for address in written:
+    for address in list(written) + EDGE_ADDRESSES:
         run.read_entry(address, 0)
     run.check_counters()
     run.frame(dynamic_frame(run, DYNAMIC_FLOW + 3, [(4, 1, 6)]))
     run.drain()
     run.check_counters()
     workload_tables(run)
+    edge_entries(run)
 
 
 def reset_tables(run):
     workload_tables(run)
+    edge_entries(run)
     run.flow(RESET_PROBE_FLOW, 1, model.ACTION_RECOMPRESS, 3, True, 77, 273)
+
+
+def reset_points(run, count):
+    # core resets at random points in traffic
+    rng = run.rng
+    widths = (1, 5, 9, 16)
+    for _ in range(count):
+        for width in widths:
+            recompress_flow(run, DYNAMIC_FLOW + width, width)
+        expand_flow(run, EXPAND_FLOW)
+        flows = [DYNAMIC_FLOW + width for width in widths] + [EXPAND_FLOW]
+        first = run.frame(padding_frame(run, rng.choice(flows), rng.random() < 0.5))
+        for _ in range(rng.randrange(2, 8)):
+            choice = rng.random()
+            vlan = rng.random() < 0.5
+            if choice < 0.3:
+                run.frame(padding_frame(run, rng.choice(flows), vlan))
+            elif choice < 0.5:
+                run.frame(padded_frame(run, DYNAMIC_FLOW + 1, vlan))
+            elif choice < 0.8:
+                counts = [rng.randrange(4, 30) for _ in range(rng.randrange(1, 3))]
+                run.frame(short_last_frame(run, rng.choice(flows), counts, model.METHOD_BFP, vlan))
+            elif choice < 0.9:
+                run.frame(other_frame(run, rng.randrange(40, 400), vlan=vlan))
+            else:
+                data = dynamic_frame(run, rng.choice(flows), [(6, model.METHOD_BFP, 9)], vlan)
+                run.frame(data[:rng.randrange(20, len(data))])
+        run.wait(first)
+        run.special(SPECIAL_CORE_RESET_AFTER, rng.randrange(0, 700))
+        run.core_reset()
 
 
 def checked_traffic(run, count):
@@ -752,6 +852,12 @@ def reset_core():
     run.special(SPECIAL_CORE_RESET_IN_CLEAR)
     after_core_reset(run, [flow_address(DYNAMIC_FLOW + 3)])
     run.mode(MODE_INGRESS_GAPS | MODE_EGRESS_RANDOM)
+    checked_traffic(run, 12)
+    run.mode(0)
+    reset_points(run, 16)
+    run.mode(MODE_INGRESS_GAPS | MODE_EGRESS_RANDOM)
+    reset_points(run, 16)
+    after_core_reset(run, [flow_address(DYNAMIC_FLOW + 5)])
     checked_traffic(run, 12)
     return run
 
