@@ -41,13 +41,13 @@ module fhc_ingress (
   typedef struct packed {
     logic [255:0] data;
     logic         last;
+    logic         malformed;
     logic [5:0]   count;
     logic [15:0]  frame_length;
-    logic         malformed;
   } beat_t;
 
   localparam int WORD_BITS = $bits(beat_t);
-  localparam int STATUS_BITS = 23;
+  localparam int STATUS_BITS = 22;
   localparam int SLICE_BITS = WORD_BITS / SLICES;
 
   logic [255:0]            edge_data;
@@ -64,27 +64,35 @@ module fhc_ingress (
   logic [DEPTH-1:0]        status_clock;
   beat_t [DEPTH-1:0]       entry_word;
   beat_t                   incoming;
+  logic [STATUS_BITS-1:0]  late_status;
   beat_t [HEAD-1:0]        head_word;
   beat_t [AHEAD-1:0]       parser_word;
 
   logic [2:0]              write_pointer;
   logic [3:0]              entries_held;
 
-  logic [3:0][3:0]         keep_partial;
+  logic [30:0]             keep_step;
+  logic                    keep_ordered;
+  logic [31:0]             keep_top;
   logic                    keep_bad;
-  logic                    pending_valid;
+  logic [5:0]              ordered_bytes;
+  logic [3:0][3:0]         keep_partial;
+  logic                    late;
+  logic                    pending_late;
   logic [2:0]              pending_slot;
   logic [3:0][3:0]         pending_partial;
-  logic                    pending_full;
-  logic                    pending_bad;
-  logic                    pending_last;
+  logic [11:0]             pending_before;
 
-  logic [5:0]              beat_bytes;
+  logic [5:0]              late_bytes;
   logic [11:0]             beats_before;
-  logic [12:0]             length_upper;
+  logic [10:0]             beats_next;
+  logic [10:0]             length_upper;
+  logic                    length_saturated;
   logic [15:0]             frame_length;
+  logic [15:0]             late_length;
   logic                    frame_malformed;
   logic                    beat_malformed;
+  logic [1:0]              visible_new;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -103,7 +111,9 @@ module fhc_ingress (
     end
   end
 
-  // the beat accepted now and the one accepted next cycle must both find a free entry
+  // A beat accepted under the next value lands two cycles from now, when entries_held is at most its value now
+  // plus edge_valid and s_axis_tready, because pops only lower it. The rule keeps that sum below DEPTH, so the
+  // beat always lands in a free entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       s_axis_tready <= 1'b0;
@@ -112,7 +122,31 @@ module fhc_ingress (
     end
   end
 
-  // byte count in two steps
+  // keep checks
+  assign keep_step = edge_keep[31:1] & ~edge_keep[30:0];
+  assign keep_ordered = ~(|keep_step);
+  assign keep_top = edge_keep & ~{1'b0, edge_keep[31:1]};
+
+  always_comb begin
+    if (edge_last) begin
+      keep_bad = ~edge_keep[0] | ~keep_ordered;
+    end else begin
+      keep_bad = ~(&edge_keep);
+    end
+  end
+
+  // byte count of a keep of 2^n - 1, from its top bit
+  always_comb begin
+    ordered_bytes = '0;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      ordered_bytes = ordered_bytes | ({6{keep_top[bit_index]}} & 6'(bit_index + 1));
+    end
+  end
+
+  // A keep with a zero below a one is counted bit by bit over two cycles, and readers see that entry one cycle
+  // after its data lands. Every other beat is complete and visible as it lands.
+  assign late = edge_valid & ~keep_ordered;
+
   always_comb begin
     for (int part = 0; part < 4; part++) begin
       keep_partial[part] = '0;
@@ -122,51 +156,61 @@ module fhc_ingress (
     end
   end
 
-  always_comb begin
-    if (edge_last) begin
-      keep_bad = ~edge_keep[0] | (|(edge_keep[31:1] & ~edge_keep[30:0]));
-    end else begin
-      keep_bad = ~(&edge_keep);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending_valid <= 1'b0;
+      pending_late <= 1'b0;
     end else begin
-      pending_valid <= edge_valid;
+      pending_late <= late;
     end
   end
 
   always_ff @(posedge clk) begin
     pending_slot <= write_pointer;
     pending_partial <= keep_partial;
-    pending_full <= &edge_keep;
-    pending_bad <= keep_bad;
-    pending_last <= edge_last;
+    pending_before <= beats_before;
   end
 
-  assign beat_bytes = 6'(pending_partial[0]) + 6'(pending_partial[1]) + 6'(pending_partial[2]) + 6'(pending_partial[3]);
+  assign late_bytes = 6'(pending_partial[0]) + 6'(pending_partial[1]) + 6'(pending_partial[2]) + 6'(pending_partial[3]);
 
   // frame length, saturated at 16 bits
-  assign length_upper = {1'b0, beats_before} + 13'(pending_full);
+  assign beats_next = beats_before[10:0] + 11'd1;
+  assign length_saturated = beats_before[11] | (edge_keep[31] & (&beats_before[10:0]));
 
   always_comb begin
-    if (length_upper > 13'd2047) begin
-      frame_length = 16'hFFFF;
+    if (edge_keep[31]) begin
+      length_upper = beats_next;
     end else begin
-      frame_length = {length_upper[10:0], beat_bytes[4:0]};
+      length_upper = beats_before[10:0];
     end
   end
 
-  assign beat_malformed = frame_malformed | pending_bad;
+  always_comb begin
+    if (length_saturated) begin
+      frame_length = 16'hFFFF;
+    end else begin
+      frame_length = {length_upper, ordered_bytes[4:0]};
+    end
+  end
+
+  // a late keep is never all ones, so its length is the beats before it and its own bytes
+  always_comb begin
+    if (pending_before[11]) begin
+      late_length = 16'hFFFF;
+    end else begin
+      late_length = {pending_before[10:0], late_bytes[4:0]};
+    end
+  end
+
+  assign late_status = {late_bytes, late_length};
+
+  assign beat_malformed = frame_malformed | keep_bad;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beats_before <= '0;
       frame_malformed <= 1'b0;
-    end else if (pending_valid) begin
-      if (pending_last) begin
+    end else if (edge_valid) begin
+      if (edge_last) begin
         beats_before <= '0;
         frame_malformed <= 1'b0;
       end else begin
@@ -187,10 +231,13 @@ module fhc_ingress (
       .gated_clk   (beat_clock[slot])
     );
 
-    // count, length and malformed land a cycle after the data, and readers see the entry only then
+    logic late_hit;
+
+    assign late_hit = pending_late && pending_slot == 3'(slot);
+
     fhc_clock_gate u_status_gate (
       .clk         (clk),
-      .enable      (pending_valid && pending_slot == 3'(slot)),
+      .enable      ((edge_valid && write_pointer == 3'(slot)) || late_hit),
       .test_enable (scan_en),
       .gated_clk   (status_clock[slot])
     );
@@ -198,12 +245,15 @@ module fhc_ingress (
     always_ff @(posedge beat_clock[slot]) begin
       entry_data[slot] <= to_stream(edge_data);
       entry_last[slot] <= edge_last;
+      entry_malformed[slot] <= beat_malformed;
     end
 
     always_ff @(posedge status_clock[slot]) begin
-      entry_count[slot] <= beat_bytes;
-      entry_frame_length[slot] <= frame_length;
-      entry_malformed[slot] <= beat_malformed;
+      if (late_hit) begin
+        {entry_count[slot], entry_frame_length[slot]} <= late_status;
+      end else begin
+        {entry_count[slot], entry_frame_length[slot]} <= {ordered_bytes, frame_length};
+      end
     end
   end
 
@@ -235,13 +285,19 @@ module fhc_ingress (
     end
   end
 
+  // no write into a full fifo
+  write_into_full: assert property (@(posedge clk) disable iff (rst) !edge_valid || entries_held < 4'(DEPTH));
+
   // entries as words
-  assign incoming = {to_stream(edge_data), edge_last, beat_bytes, frame_length, beat_malformed};
+  assign incoming = {to_stream(edge_data), edge_last, beat_malformed, ordered_bytes, frame_length};
 
   for (genvar slot = 0; slot < DEPTH; slot++) begin : word
-    assign entry_word[slot] = {entry_data[slot], entry_last[slot], entry_count[slot], entry_frame_length[slot],
-                               entry_malformed[slot]};
+    assign entry_word[slot] = {entry_data[slot], entry_last[slot], entry_malformed[slot], entry_count[slot],
+                               entry_frame_length[slot]};
   end
+
+  // entries that become visible this cycle, a late one first
+  assign visible_new = 2'(pending_late) + 2'(edge_valid & keep_ordered);
 
   // reader windows
   // Every position holds the entry of its own slot in registers, is refilled from SIZE slots further on when
@@ -270,7 +326,7 @@ module fhc_ingress (
 
     // fill level and valid flags
     for (genvar amount = 0; amount < 3; amount++) begin : after
-      assign count_after[amount] = count + 4'(pending_valid) - 4'(amount);
+      assign count_after[amount] = count + 4'(visible_new) - 4'(amount);
       for (genvar k = 0; k < SIZE; k++) begin : flag
         assign valid_after[amount][k] = count_after[amount] > 4'(k);
       end
@@ -391,8 +447,8 @@ module fhc_ingress (
       // and complete. So the bypass selects below carry no pop term and only the clock enables see the pop.
       assign data_hit = edge_valid & (write_pointer == slot);
       assign data_refill_hit = edge_valid & (write_pointer == refill_slot);
-      assign status_hit = pending_valid & (pending_slot == slot);
-      assign status_refill_hit = pending_valid & (pending_slot == refill_slot);
+      assign status_hit = pending_late & (pending_slot == slot);
+      assign status_refill_hit = pending_late & (pending_slot == refill_slot);
 
       fhc_clock_gate u_beat_gate (
         .clk         (clk),
@@ -403,7 +459,7 @@ module fhc_ingress (
 
       fhc_clock_gate u_status_gate (
         .clk         (clk),
-        .enable      (refill | status_hit),
+        .enable      (refill | data_hit | status_hit),
         .test_enable (scan_en),
         .gated_clk   (held_status_clock)
       );
@@ -418,6 +474,8 @@ module fhc_ingress (
 
       always_ff @(posedge held_status_clock) begin
         if (status_hit || status_refill_hit) begin
+          held_status <= late_status;
+        end else if (data_hit || data_refill_hit) begin
           held_status <= incoming[STATUS_BITS-1:0];
         end else begin
           held_status <= refill_word[STATUS_BITS-1:0];
