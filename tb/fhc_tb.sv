@@ -780,7 +780,7 @@ module fhc_tb;
     end
     cycles_per_prb = real'(measure_last - measure_first) / real'(prbs);
     $display("measured %0d PRBs over %0d cycles", prbs, measure_last - measure_first);
-    $display("FIGURE cycles_per_prb %0.3f", cycles_per_prb);
+    $display("FIGURE cycles_per_prb %0.4f", cycles_per_prb);
     $display("FIGURE lanes %0d", read_data[7:0]);
   endtask
 
