@@ -2,6 +2,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 THREADS ?= 8
+FHC_THREADS ?= $(THREADS)
 
 .PHONY: test function model-test lanes-check vectors clean
 
@@ -17,7 +18,7 @@ vectors:
 	$(PYTHON) tests/cases/generate.py
 
 function:
-	$(SIGNOFF) run signoff/fhc.toml --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run signoff/fhc.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
 
 include flow/flow.mk
 include flow/image.mk

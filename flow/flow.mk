@@ -29,18 +29,26 @@ synth:
 floorplan:
 	$(FHC_ORFS) floorplan
 
+# file targets: ORFS redoes a stage only when its inputs are newer
 place:
-	$(FHC_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	rm -f $(FHC_PLACE_CHECKED)
+	$(FHC_ORFS) $(FHC_PLACED)
 	FHC_ODB=$(FHC_PLACED) FHC_SDC=$(FHC_ROOT)/constraints/fhc_func.sdc FHC_LIBS='$(FHC_LIBS)' \
 	  openroad -no_init -no_splash -exit -threads $(FHC_THREADS) $(FHC_ROOT)/flow/placed_checks.tcl \
 	  > $(FHC_LOGS)/3_3_place_checks.log 2>&1 || { tail -20 $(FHC_LOGS)/3_3_place_checks.log; exit 1; }
 	@! grep -E '^Warning: There (is|are)|not found|unclocked|unconstrained' $(FHC_LOGS)/3_3_place_checks.log
 	@echo "placed design passes its constraint, macro and supply checks"
+	touch $(FHC_PLACE_CHECKED)
 
-early: place
+FHC_PLACE_CHECKED = $(FHC_LOGS)/3_3_place_checks.passed
+
+$(FHC_PLACE_CHECKED):
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place
+
+early: $(FHC_PLACE_CHECKED)
 	signoff run $(FHC_SIGNOFF) --early $(FHC_PLACED)
 
-check-floorplan: place
+check-floorplan: $(FHC_PLACE_CHECKED)
 	FHC_ODB=$(FHC_PLACED) FHC_CONFIG=$(FHC_ROOT)/flow/config.mk \
 	  openroad -no_init -no_splash -exit $(FHC_ROOT)/scripts/check_floorplan.tcl
 
