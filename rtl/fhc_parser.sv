@@ -47,6 +47,10 @@ module fhc_parser (
 
   localparam int DESC_DEPTH   = 8;
   localparam int HEADER_DEPTH = 4;
+  localparam int DESC_BITS     = $bits(desc_t);
+  localparam int HEADER_BITS   = $bits(frame_header_t);
+  localparam int DESC_COPIES   = 2;
+  localparam int HEADER_COPIES = 4;
 
   state_e        state;
   state_e        state_next;
@@ -153,16 +157,28 @@ module fhc_parser (
   logic [DESC_DEPTH-1:0]        desc_clock;
   desc_t [DESC_DEPTH-1:0]       desc_entry;
   logic [2:0]                   desc_write_pointer;
-  logic [2:0]                   desc_read_pointer;
   logic [3:0]                   desc_count;
+  logic [3:0]                   desc_count_next;
   logic                         desc_space;
+  logic                         desc_take;
+  logic                         desc_more;
+  logic [DESC_COPIES-1:0][DESC_DEPTH-1:0] desc_follow;
+  logic [DESC_BITS-1:0]         desc_following;
+  logic                         desc_head_load;
+  logic                         desc_head_clock;
   logic                         header_push;
   logic [HEADER_DEPTH-1:0]      header_clock;
   frame_header_t [HEADER_DEPTH-1:0] header_entry;
   logic [1:0]                   header_write_pointer;
-  logic [1:0]                   header_read_pointer;
   logic [2:0]                   header_count;
+  logic [2:0]                   header_count_next;
   logic                         header_space;
+  logic                         header_take;
+  logic                         header_more;
+  logic [HEADER_COPIES-1:0][HEADER_DEPTH-1:0] header_follow;
+  logic [HEADER_BITS-1:0]       header_following;
+  logic                         header_head_load;
+  logic                         header_head_clock;
 
   assign first_beat = parser_beat_data[0][255:16];
   assign window = {parser_beat_data[0], parser_beat_data[1]};
@@ -593,6 +609,8 @@ module fhc_parser (
 
   // descriptor queue
   assign desc_space = desc_count != 4'(DESC_DEPTH);
+  assign desc_take = desc_pop & desc_valid;
+  assign desc_count_next = desc_count + 4'(desc_push) - 4'(desc_take);
 
   for (genvar slot = 0; slot < DESC_DEPTH; slot++) begin : desc_slot
     fhc_clock_gate u_gate (
@@ -610,20 +628,64 @@ module fhc_parser (
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_write_pointer <= '0;
-      desc_read_pointer <= '0;
       desc_count <= '0;
+      desc_valid <= 1'b0;
+      desc_more <= 1'b0;
     end else begin
       desc_write_pointer <= desc_write_pointer + 3'(desc_push);
-      desc_read_pointer <= desc_read_pointer + 3'(desc_pop & desc_valid);
-      desc_count <= desc_count + 4'(desc_push) - 4'(desc_pop & desc_valid);
+      desc_count <= desc_count_next;
+      desc_valid <= desc_count_next != '0;
+      desc_more <= desc_count_next > 4'd1;
     end
   end
 
-  assign desc_valid = desc_count != '0;
-  assign desc = desc_entry[desc_read_pointer];
+  // slot after the head, one-hot, one copy for each half of the refill mux
+  for (genvar copy = 0; copy < DESC_COPIES; copy++) begin : desc_follow_copy
+    (* keep *) logic [DESC_DEPTH-1:0] value;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        value <= DESC_DEPTH'(2);
+      end else if (desc_take) begin
+        value <= {value[DESC_DEPTH-2:0], value[DESC_DEPTH-1]};
+      end
+    end
+
+    assign desc_follow[copy] = value;
+  end
+
+  always_comb begin
+    desc_following = '0;
+    for (int bit_index = 0; bit_index < DESC_BITS; bit_index++) begin
+      for (int slot = 0; slot < DESC_DEPTH; slot++) begin
+        desc_following[bit_index] = desc_following[bit_index]
+                                  | (desc_follow[bit_index * DESC_COPIES / DESC_BITS][slot] & desc_entry[slot][bit_index]);
+      end
+    end
+  end
+
+  // head held in registers, refilled on a pop, or written straight through while the queue is empty
+  assign desc_head_load = desc_take | (desc_push & ~desc_valid);
+
+  fhc_clock_gate u_desc_head_gate (
+    .clk         (clk),
+    .enable      (desc_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (desc_head_clock)
+  );
+
+  always_ff @(posedge desc_head_clock) begin
+    if (desc_more) begin
+      desc <= desc_t'(desc_following);
+    end else begin
+      desc <= desc_in;
+    end
+  end
 
   // header queue
   assign header_space = header_count != 3'(HEADER_DEPTH);
+  assign header_take = header_pop & header_valid;
+  assign header_count_next = header_count + 3'(header_push) - 3'(header_take);
 
   for (genvar slot = 0; slot < HEADER_DEPTH; slot++) begin : header_slot
     fhc_clock_gate u_gate (
@@ -641,16 +703,57 @@ module fhc_parser (
   always_ff @(posedge clk) begin
     if (rst) begin
       header_write_pointer <= '0;
-      header_read_pointer <= '0;
       header_count <= '0;
+      header_valid <= 1'b0;
+      header_more <= 1'b0;
     end else begin
       header_write_pointer <= header_write_pointer + 2'(header_push);
-      header_read_pointer <= header_read_pointer + 2'(header_pop & header_valid);
-      header_count <= header_count + 3'(header_push) - 3'(header_pop & header_valid);
+      header_count <= header_count_next;
+      header_valid <= header_count_next != '0;
+      header_more <= header_count_next > 3'd1;
     end
   end
 
-  assign header_valid = header_count != '0;
-  assign header = header_entry[header_read_pointer];
+  for (genvar copy = 0; copy < HEADER_COPIES; copy++) begin : header_follow_copy
+    (* keep *) logic [HEADER_DEPTH-1:0] value;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        value <= HEADER_DEPTH'(2);
+      end else if (header_take) begin
+        value <= {value[HEADER_DEPTH-2:0], value[HEADER_DEPTH-1]};
+      end
+    end
+
+    assign header_follow[copy] = value;
+  end
+
+  always_comb begin
+    header_following = '0;
+    for (int bit_index = 0; bit_index < HEADER_BITS; bit_index++) begin
+      for (int slot = 0; slot < HEADER_DEPTH; slot++) begin
+        header_following[bit_index] = header_following[bit_index]
+                                    | (header_follow[bit_index * HEADER_COPIES / HEADER_BITS][slot]
+                                       & header_entry[slot][bit_index]);
+      end
+    end
+  end
+
+  assign header_head_load = header_take | (header_push & ~header_valid);
+
+  fhc_clock_gate u_header_head_gate (
+    .clk         (clk),
+    .enable      (header_head_load),
+    .test_enable (scan_en),
+    .gated_clk   (header_head_clock)
+  );
+
+  always_ff @(posedge header_head_clock) begin
+    if (header_more) begin
+      header <= header_following;
+    end else begin
+      header <= first_beat;
+    end
+  end
 
 endmodule

@@ -86,6 +86,30 @@ module fhc_unpacker
     STEP_OWN_ENTRY
   } step_e;
 
+  typedef struct packed {
+    logic       issue_part;
+    logic       issue_header;
+    logic       issue_end;
+    logic       issue_pass;
+    logic       advance;
+    step_e      step_select;
+    logic       load;
+    logic [6:0] load_value;
+    logic [5:0] take;
+    logic       pop_item;
+    logic       pop_second;
+    logic [1:0] beat_pop;
+    logic       end_frame;
+    logic       close;
+    logic       truncate;
+    logic       open_frame;
+    logic       open_from_next;
+    logic       open_from_incoming;
+    logic       item0_header_done;
+    logic       item0_started;
+    logic       pop_crossing;
+  } decision_t;
+
   // head entries
   logic valid0;
   logic valid1;
@@ -129,12 +153,6 @@ module fhc_unpacker
   logic       issue_header;
   logic       issue_end;
   logic       issue_pass;
-  logic       advance;
-  step_e      step_select;
-  logic [5:0] step;
-  logic       load;
-  logic [6:0] load_value;
-  logic       pop_item;
   logic       shift_ready;
   logic [1:0] beat_pop;
   logic       end_frame;
@@ -145,13 +163,9 @@ module fhc_unpacker
   logic       open_from_next;
   logic       open_from_incoming;
   logic       close;
-  logic       pop_second;
-  logic       crossing;
   logic       pop_crossing;
-  logic       item0_header_done;
   logic       item0_started;
   logic       prb_done;
-  logic [5:0] control_sum;
   logic       stage_one_valid;
 
   // part zero reach into head entries 1 and 2
@@ -235,18 +249,6 @@ module fhc_unpacker
   assign next_crossing = (start_control + item1.entry_step) > 7'd63;
   assign own_crossing = (start_control + item0.entry_step) > 7'd63;
 
-  always_comb begin
-    case (step_select)
-      STEP_FIRST:      crossing = first_crossing;
-      STEP_PART:       crossing = part_crossing;
-      STEP_NEXT_ENTRY: crossing = next_crossing;
-      STEP_OWN_ENTRY:  crossing = own_crossing;
-      default:         crossing = 1'b0;
-    endcase
-  end
-
-  // a header-only section past the frame's last beat moves the offset but pops no beat
-  assign pop_crossing = advance & crossing & ~tail_popped;
 
   // a header step that leaves head entry 0 waits until that entry is there
   logic own_wait;
@@ -260,195 +262,231 @@ module fhc_unpacker
     return {1'b0, vlan ? 6'd60 : 6'd52} + (dynamic ? 7'd12 : 7'd8);
   endfunction
 
-  always_comb begin
-    issue_part = 1'b0;
-    issue_header = 1'b0;
-    issue_end = 1'b0;
-    issue_pass = 1'b0;
-    advance = 1'b0;
-    step_select = STEP_NONE;
-    load = 1'b0;
-    load_value = load_start(item0.vlan, item0.dynamic);
-    pop_item = 1'b0;
-    pop_second = 1'b0;
-    beat_pop = 2'd0;
-    end_frame = 1'b0;
-    close = 1'b0;
-    truncate = 1'b0;
-    open_frame = 1'b0;
-    open_from_next = 1'b0;
-    open_from_incoming = 1'b0;
-    item0_header_done = 1'b0;
-    item0_started = 1'b0;
-
-    if (in_prb) begin
-      issue_part = 1'b1;
-      advance = 1'b1;
-      step_select = STEP_PART;
-      if (prb_done && item0.prb_left == '0) begin
-        pop_item = 1'b1;
-        if (shift_ready) begin
-          step_select = STEP_NEXT_ENTRY;
-        end else if (end_next && tail_seen) begin
-          close = 1'b1;
-        end
-      end
-    end else if (item0_valid) begin
-      case (item0.kind)
-        ITEM_SECTION: begin
-          if (item0.pending && item0.frame_start) begin
-            if (between_frames) begin
-              load = 1'b1;
-              open_frame = 1'b1;
-            end
-          end else if (frame_truncated) begin
-            pop_item = 1'b1;
-            truncate = 1'b1;
-          end else if (item0.pending) begin
-            if (!own_wait) begin
-              advance = 1'b1;
-              step_select = STEP_OWN_ENTRY;
-            end
-          end else if (item0.prb_left == '0) begin
-            if (!engine_hold && !header_wait) begin
-              issue_header = 1'b1;
-              pop_item = 1'b1;
-              if (shift_ready) begin
-                advance = 1'b1;
-                step_select = STEP_NEXT_ENTRY;
-              end else if (end_next && tail_seen) begin
-                close = 1'b1;
-              end
-            end
-          end else if (prb_cut) begin
-            truncate = 1'b1;
-          end else if (prb_ready && !engine_hold) begin
-            issue_part = 1'b1;
-            item0_started = 1'b1;
-            advance = 1'b1;
-            step_select = STEP_FIRST;
-          end
-        end
-        ITEM_END: begin
-          if (item0.frame_start) begin
-            if (between_frames && !engine_hold) begin
-              issue_header = 1'b1;
-              if (tail_seen) begin
-                pop_item = 1'b1;
-                close = 1'b1;
-              end else begin
-                item0_header_done = 1'b1;
-                open_frame = 1'b1;
-              end
-            end
-          end else if (!tail_seen) begin
-            beat_pop = drain_pop;
-          end else if (!engine_hold) begin
-            issue_end = 1'b1;
-            end_frame = 1'b1;
-            pop_item = 1'b1;
-            beat_pop = tail_pop;
-            if (item1_valid && item1.kind == ITEM_SECTION && item1.frame_start) begin
-              load = 1'b1;
-              load_value = load_start(item1.vlan, item1.dynamic);
-              open_from_next = 1'b1;
-            end
-          end
-        end
-        ITEM_DROP: begin
-          if (!tail_seen) begin
-            beat_pop = drain_pop;
-          end else if (!engine_hold) begin
-            issue_end = 1'b1;
-            end_frame = 1'b1;
-            pop_item = 1'b1;
-            beat_pop = tail_pop;
-          end
-        end
-        default: begin
-          if (valid0 && !engine_hold && quiet_count == 3'(QUIET_CYCLES)) begin
-            issue_pass = 1'b1;
-            beat_pop = 2'd1;
-            if (last0) begin
-              pop_item = 1'b1;
-            end
-          end
-        end
-      endcase
-    end else if (between_frames && next_frame_ready) begin
-      // a first section that comes after the frame before has closed loads as it lands
-      load = 1'b1;
-      load_value = load_start(stage_vlan, desc.dynamic);
-      open_from_incoming = 1'b1;
-    end
-
-    // frame end on the last token
-    if (close) begin
-      end_frame = 1'b1;
-      beat_pop = tail_pop;
-      if (item0.kind == ITEM_END) begin
-        if (item1_valid && item1.kind == ITEM_SECTION && item1.frame_start) begin
-          load = 1'b1;
-          load_value = load_start(item1.vlan, item1.dynamic);
-          open_from_next = 1'b1;
-        end
-      end else begin
-        pop_second = 1'b1;
-        if (next_frame_ready) begin
-          load = 1'b1;
-          load_value = load_start(stage_vlan, desc.dynamic);
-          open_from_incoming = 1'b1;
-        end
-      end
-    end else if (pop_crossing) begin
-      beat_pop = 2'd1;
-    end
-  end
-
-  always_comb begin
-    case (step_select)
-      STEP_FIRST:      step = item0.first_step;
-      STEP_PART:       step = item0.part_step;
-      STEP_NEXT_ENTRY: step = item1.entry_step;
-      STEP_OWN_ENTRY:  step = item0.entry_step;
-      default:         step = 6'd0;
-    endcase
-  end
-
   assign head_pop = beat_pop;
   assign end_vlan = (item0.kind == ITEM_DROP) ? item0.vlan : frame_vlan;
   assign end_cause = resolved_cause;
 
-  // incoming descriptor
+  // descriptor pop
   logic  desc_to_stage;
   logic  desc_to_queue;
-  logic  queue_room;
-  logic  land_in_second;
-  item_t incoming;
-  logic  predecessor_section;
+
+  assign desc_pop = desc_to_stage | desc_to_queue;
+
+  // queue next state
+  item_t item0_next;
+  item_t item1_next;
+  logic  item0_valid_next;
+  logic  item1_valid_next;
+
+  logic  item0_load;
+
+  // The decision is formed for both values of engine_hold and chosen after it, because the hold comes from
+  // across the die. The offset copies take their selects from both cases and keep the hold as their last mux.
+  /* verilator lint_off UNUSEDSIGNAL */
+  decision_t decision;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  for (genvar held = 0; held < 2; held++) begin : decide
+    localparam bit HELD = held != 0;
+
+    decision_t choice;
+    logic      crossing;
+
+    always_comb begin
+      choice.issue_part = 1'b0;
+      choice.issue_header = 1'b0;
+      choice.issue_end = 1'b0;
+      choice.issue_pass = 1'b0;
+      choice.advance = 1'b0;
+      choice.step_select = STEP_NONE;
+      choice.load = 1'b0;
+      choice.load_value = load_start(item0.vlan, item0.dynamic);
+      choice.pop_item = 1'b0;
+      choice.pop_second = 1'b0;
+      choice.beat_pop = 2'd0;
+      choice.end_frame = 1'b0;
+      choice.close = 1'b0;
+      choice.truncate = 1'b0;
+      choice.open_frame = 1'b0;
+      choice.open_from_next = 1'b0;
+      choice.open_from_incoming = 1'b0;
+      choice.item0_header_done = 1'b0;
+      choice.item0_started = 1'b0;
+
+      if (in_prb) begin
+        choice.issue_part = 1'b1;
+        choice.advance = 1'b1;
+        choice.step_select = STEP_PART;
+        if (prb_done && item0.prb_left == '0) begin
+          choice.pop_item = 1'b1;
+          if (shift_ready) begin
+            choice.step_select = STEP_NEXT_ENTRY;
+          end else if (end_next && tail_seen) begin
+            choice.close = 1'b1;
+          end
+        end
+      end else if (item0_valid) begin
+        case (item0.kind)
+          ITEM_SECTION: begin
+            if (item0.pending && item0.frame_start) begin
+              if (between_frames) begin
+                choice.load = 1'b1;
+                choice.open_frame = 1'b1;
+              end
+            end else if (frame_truncated) begin
+              choice.pop_item = 1'b1;
+              choice.truncate = 1'b1;
+            end else if (item0.pending) begin
+              if (!own_wait) begin
+                choice.advance = 1'b1;
+                choice.step_select = STEP_OWN_ENTRY;
+              end
+            end else if (item0.prb_left == '0) begin
+              if (!HELD && !header_wait) begin
+                choice.issue_header = 1'b1;
+                choice.pop_item = 1'b1;
+                if (shift_ready) begin
+                  choice.advance = 1'b1;
+                  choice.step_select = STEP_NEXT_ENTRY;
+                end else if (end_next && tail_seen) begin
+                  choice.close = 1'b1;
+                end
+              end
+            end else if (prb_cut) begin
+              choice.truncate = 1'b1;
+            end else if (prb_ready && !HELD) begin
+              choice.issue_part = 1'b1;
+              choice.item0_started = 1'b1;
+              choice.advance = 1'b1;
+              choice.step_select = STEP_FIRST;
+            end
+          end
+          ITEM_END: begin
+            if (item0.frame_start) begin
+              if (between_frames && !HELD) begin
+                choice.issue_header = 1'b1;
+                if (tail_seen) begin
+                  choice.pop_item = 1'b1;
+                  choice.close = 1'b1;
+                end else begin
+                  choice.item0_header_done = 1'b1;
+                  choice.open_frame = 1'b1;
+                end
+              end
+            end else if (!tail_seen) begin
+              choice.beat_pop = drain_pop;
+            end else if (!HELD) begin
+              choice.issue_end = 1'b1;
+              choice.end_frame = 1'b1;
+              choice.pop_item = 1'b1;
+              choice.beat_pop = tail_pop;
+              if (item1_valid && item1.kind == ITEM_SECTION && item1.frame_start) begin
+                choice.load = 1'b1;
+                choice.load_value = load_start(item1.vlan, item1.dynamic);
+                choice.open_from_next = 1'b1;
+              end
+            end
+          end
+          ITEM_DROP: begin
+            if (!tail_seen) begin
+              choice.beat_pop = drain_pop;
+            end else if (!HELD) begin
+              choice.issue_end = 1'b1;
+              choice.end_frame = 1'b1;
+              choice.pop_item = 1'b1;
+              choice.beat_pop = tail_pop;
+            end
+          end
+          default: begin
+            if (valid0 && !HELD && quiet_count == 3'(QUIET_CYCLES)) begin
+              choice.issue_pass = 1'b1;
+              choice.beat_pop = 2'd1;
+              if (last0) begin
+                choice.pop_item = 1'b1;
+              end
+            end
+          end
+        endcase
+      end else if (between_frames && next_frame_ready) begin
+        // a first section that comes after the frame before has closed loads as it lands
+        choice.load = 1'b1;
+        choice.load_value = load_start(stage_vlan, desc.dynamic);
+        choice.open_from_incoming = 1'b1;
+      end
+
+      case (choice.step_select)
+        STEP_FIRST:      crossing = first_crossing;
+        STEP_PART:       crossing = part_crossing;
+        STEP_NEXT_ENTRY: crossing = next_crossing;
+        STEP_OWN_ENTRY:  crossing = own_crossing;
+        default:         crossing = 1'b0;
+      endcase
+
+      // a header-only section past the frame's last beat moves the offset but pops no beat
+      choice.pop_crossing = choice.advance & crossing & ~tail_popped;
+
+      // frame end on the last token
+      if (choice.close) begin
+        choice.end_frame = 1'b1;
+        choice.beat_pop = tail_pop;
+        if (item0.kind == ITEM_END) begin
+          if (item1_valid && item1.kind == ITEM_SECTION && item1.frame_start) begin
+            choice.load = 1'b1;
+            choice.load_value = load_start(item1.vlan, item1.dynamic);
+            choice.open_from_next = 1'b1;
+          end
+        end else begin
+          choice.pop_second = 1'b1;
+          if (next_frame_ready) begin
+            choice.load = 1'b1;
+            choice.load_value = load_start(stage_vlan, desc.dynamic);
+            choice.open_from_incoming = 1'b1;
+          end
+        end
+      end else if (choice.pop_crossing) begin
+        choice.beat_pop = 2'd1;
+      end
+
+      // one-hot offset selects
+      choice.take[5] = choice.load;
+      choice.take[4] = ~choice.load & choice.advance & (choice.step_select == STEP_FIRST);
+      choice.take[3] = ~choice.load & choice.advance & (choice.step_select == STEP_PART);
+      choice.take[2] = ~choice.load & choice.advance & (choice.step_select == STEP_NEXT_ENTRY);
+      choice.take[1] = ~choice.load & choice.advance & (choice.step_select == STEP_OWN_ENTRY);
+      choice.take[0] = ~choice.load & ~(choice.advance & (choice.step_select != STEP_NONE));
+    end
+  end
+
+  assign decision = engine_hold ? decide[1].choice : decide[0].choice;
+  assign issue_part = decision.issue_part;
+  assign issue_header = decision.issue_header;
+  assign issue_end = decision.issue_end;
+  assign issue_pass = decision.issue_pass;
+  assign beat_pop = decision.beat_pop;
+  assign end_frame = decision.end_frame;
+  assign close = decision.close;
+  assign truncate = decision.truncate;
+  assign open_frame = decision.open_frame;
+  assign open_from_next = decision.open_from_next;
+  assign open_from_incoming = decision.open_from_incoming;
+  assign item0_started = decision.item0_started;
+  assign pop_crossing = decision.pop_crossing;
+
+  logic       queue_room;
+  logic       land_in_second;
+  item_t      incoming;
+  logic       predecessor_section;
   logic [5:0] predecessor_final;
   logic [4:0] in_width;
   logic [6:0] prb_nibbles;
   logic [5:0] lead;
 
-  assign land_in_second = ~pop_second & (pop_item ? item1_valid : item0_valid);
-  assign queue_room = ~(item0_valid & item1_valid) | pop_item;
-  assign predecessor_section = pop_item ? (item1.kind == ITEM_SECTION) : (item0.kind == ITEM_SECTION);
-  assign predecessor_final = pop_item ? item1.final_step : item0.final_step;
+  // incoming descriptor
 
-  always_comb begin
-    desc_to_stage = 1'b0;
-    desc_to_queue = 1'b0;
-    if (desc_valid) begin
-      if (desc.kind == DESC_FRAME && desc.frame_class == CLASS_TRANSFORM) begin
-        desc_to_stage = ~stage_valid;
-      end else begin
-        desc_to_queue = queue_room;
-      end
-    end
-  end
-
-  assign desc_pop = desc_to_stage | desc_to_queue;
+  assign land_in_second = ~decision.pop_second & (decision.pop_item ? item1_valid : item0_valid);
+  assign queue_room = ~(item0_valid & item1_valid) | decision.pop_item;
+  assign predecessor_section = decision.pop_item ? (item1.kind == ITEM_SECTION) : (item0.kind == ITEM_SECTION);
+  assign predecessor_final = decision.pop_item ? item1.final_step : item0.final_step;
 
   always_comb begin
     in_width = desc.in_method ? desc.in_width : 5'd16;
@@ -500,39 +538,44 @@ module fhc_unpacker
   end
 
   // queue update
-  item_t item0_next;
-  item_t item1_next;
-  logic  item0_valid_next;
-  logic  item1_valid_next;
-
   always_comb begin
+    desc_to_stage = 1'b0;
+    desc_to_queue = 1'b0;
+    if (desc_valid) begin
+      if (desc.kind == DESC_FRAME && desc.frame_class == CLASS_TRANSFORM) begin
+        desc_to_stage = ~stage_valid;
+      end else begin
+        desc_to_queue = queue_room;
+      end
+    end
+
     item0_next = item0;
     item1_next = item1;
     item0_valid_next = item0_valid;
     item1_valid_next = item1_valid;
 
-    if (issue_part || issue_header) begin
+    if (decision.issue_part || decision.issue_header) begin
       item0_next.fresh = 1'b0;
     end
-    if (item0_started) begin
+    if (decision.item0_started) begin
       item0_next.prb_left = item0.prb_left - 9'd1;
     end
-    if (item0_header_done) begin
+    if (decision.item0_header_done) begin
       item0_next.frame_start = 1'b0;
     end
-    if (item0.pending && (load || advance)) begin
+    if (item0.pending && (decision.load || decision.advance)) begin
       item0_next.pending = 1'b0;
     end
 
-    if (pop_item) begin
+    if (decision.pop_item) begin
       item0_next = item1;
       item0_valid_next = item1_valid;
       item1_valid_next = 1'b0;
-      if (step_select == STEP_NEXT_ENTRY || open_from_next) begin
+      if (decision.step_select == STEP_NEXT_ENTRY || decision.open_from_next) begin
         item0_next.pending = 1'b0;
       end
     end
-    if (pop_second) begin
+    if (decision.pop_second) begin
       item0_valid_next = 1'b0;
     end
 
@@ -542,11 +585,15 @@ module fhc_unpacker
         item1_valid_next = 1'b1;
       end else begin
         item0_next = incoming;
-        item0_next.pending = ~open_from_incoming;
+        item0_next.pending = ~decision.open_from_incoming;
         item0_valid_next = 1'b1;
       end
     end
+
+    item0_load = decision.pop_item | desc_to_queue | decision.issue_part | decision.issue_header
+                      | decision.load | decision.advance;
   end
+
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -564,12 +611,10 @@ module fhc_unpacker
     end
   end
 
-  logic item0_load;
   logic item0_clock;
   logic item1_clock;
   logic stage_clock;
 
-  assign item0_load = pop_item | desc_to_queue | issue_part | issue_header | load | advance;
 
   fhc_clock_gate u_item0_gate (
     .clk         (clk),
@@ -672,28 +717,49 @@ module fhc_unpacker
     end
   end
 
-  // start offset copies, each with its own adder so that synthesis keeps them apart
-  assign control_sum = start_control[5:0] + step;
+  // start offset copies, each with its own adders so that synthesis keeps them apart
+  // The sums for every step are formed from registers ahead of the decision, which then only selects.
+  function automatic logic [6:0] start_next(input logic [5:0] take, input logic [6:0] load_value, input logic [6:0] start,
+                                            input logic [5:0] first_sum, input logic [5:0] part_sum,
+                                            input logic [5:0] next_sum, input logic [5:0] own_sum);
+    return ({7{take[5]}} & load_value)
+         | ({7{take[4]}} & {1'b0, first_sum})
+         | ({7{take[3]}} & {1'b0, part_sum})
+         | ({7{take[2]}} & {1'b0, next_sum})
+         | ({7{take[1]}} & {1'b0, own_sum})
+         | ({7{take[0]}} & start);
+  endfunction
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      start_control <= load_value;
-    end else if (advance) begin
-      start_control <= {1'b0, control_sum};
-    end
-  end
+  for (genvar copy = 0; copy <= REPLICAS; copy++) begin : offset
+    logic [6:0] start;
+    logic [5:0] first_sum;
+    logic [5:0] part_sum;
+    logic [5:0] next_sum;
+    logic [5:0] own_sum;
+    logic [6:0] free_value;
+    logic [6:0] held_value;
 
-  for (genvar copy = 0; copy < REPLICAS; copy++) begin : offset
-    logic [5:0] sum;
-
-    assign sum = start_copy[copy][5:0] + step;
+    assign first_sum = start[5:0] + item0.first_step;
+    assign part_sum = start[5:0] + item0.part_step;
+    assign next_sum = start[5:0] + item1.entry_step;
+    assign own_sum = start[5:0] + item0.entry_step;
+    assign free_value = start_next(decide[0].choice.take, decide[0].choice.load_value, start,
+                                first_sum, part_sum, next_sum, own_sum);
+    assign held_value = start_next(decide[1].choice.take, decide[1].choice.load_value, start,
+                                first_sum, part_sum, next_sum, own_sum);
 
     always_ff @(posedge clk) begin
-      if (load) begin
-        start_copy[copy] <= load_value;
-      end else if (advance) begin
-        start_copy[copy] <= {1'b0, sum};
+      if (engine_hold) begin
+        start <= held_value;
+      end else begin
+        start <= free_value;
       end
+    end
+
+    if (copy == REPLICAS) begin : control
+      assign start_control = start;
+    end else begin : network
+      assign start_copy[copy] = start;
     end
   end
 
