@@ -11,10 +11,21 @@ Its results are kept in runs/, and a row is not closed until that run has
 passed there.
 
 The testbench runs are workload, backpressure, discards, saturation,
-tables, reset_core, reset_apb, reset_both and reset_transfer. The floorplan
-check is ``scripts/check_floorplan``, run in CI on the placed database. The
-placement run is the flow through global placement. Sign-off checks are
-named as the ``signoff`` command names them.
+tables, reset_core, reset_apb and reset_both. Every run starts from random
+inputs with both resets held at their minimum length. The reset runs each
+sweep their reset's edge over every cycle of a table write and of the
+handshake behind it, with an access after each reset: reset_core sweeps the
+core reset, reset_apb the APB reset and reset_both the two together.
+
+The floorplan check is ``scripts/check_floorplan.tcl``, run by ``make
+check-floorplan`` on the placed database in CI. The lane-count check is
+``tests/elaboration/check_lanes.sh``. The placement run is ``make place``,
+the flow through global placement with its constraint, macro and supply
+checks, and ``make timing`` reads its worst slack. Sign-off checks are named
+as the ``signoff`` command names them, and ``signoff run --early`` is run on
+the placed database. A check on the routed block (clock tree, routing, IR
+drop and the rest of a whole sign-off run) is not run yet, because the flow
+stops after global placement.
 
 .. list-table:: Review of the plan
    :header-rows: 1
@@ -51,9 +62,9 @@ named as the ``signoff`` command names them.
        sizing rule could choose 24.
      - serious
      - ``LANES`` is 8 or 12 only, checked at elaboration, with the reason
-       in the specification.
-     - elaboration seen to fail at 24, the first synthesis count in runs/,
-       sign-off size check
+       in the specification. ``LANES`` is set to 8.
+     - lane-count check (stops at 24, 16 and 6), runs trial-synth-8 and
+       trial-synth-12 in runs/, the workload's ID read (8 or 12)
    * - 4
      - An input size limit dropped frames whose output fits. A 180-PRB
        uncompressed frame of 8,672 bytes recompresses to 5,072 bytes (159
@@ -69,10 +80,12 @@ named as the ``signoff`` command names them.
        2 um a pin channel, below the 14 um row rule, so the macro registers
        cannot be placed. The row also overlapped the network region.
      - serious
-     - Two mirrored pairs, each facing one 14 um channel, at x = 122 to
-       217 um, an egress strip along the east edge, and the network region
-       ending at x = 122 um below y = 84 um.
-     - floorplan check, placement run, sign-off placement check
+     - Two pairs, each facing one channel of 14 um and one site, ending
+       15 um short of the east core edge, which leaves an egress strip
+       along that edge. The network keeps west of the output buffer below
+       y = 84 um.
+     - floorplan check, placement run, the tap rule in ``signoff run
+       --early``, sign-off placement check (not run yet)
    * - 6
      - After an APB reset alone, a register access parked behind the
        228 ns table clear outlasts a 160 ns reset. The abandoned write is
@@ -82,9 +95,11 @@ named as the ``signoff`` command names them.
      - Each reset lasts at least 32 ``pclk`` cycles. The core captures a
        request on its rising edge and drops a waiting one whose line
        falls. The bridge starts no request while the acknowledge is high.
-     - reset_apb, reset_both, reset_transfer (reset edge swept over every
-       cycle of a transfer and over the clear, with an access in the first
-       cycle after each reset)
+     - reset_apb (an access parked behind the clear, then an APB reset
+       alone, and the APB reset edge swept over a transfer), reset_core
+       and reset_both (the edge sweep, and a core reset during the
+       clear in reset_core), each with an access in the first cycle after
+       each reset
    * - 7
      - The level budget assumed SLVT logic. With RVT scan flops (100 ps
        clock to output, 41 ps setup) and 47 ps RVT gates at SS, 665 ps hold
@@ -93,8 +108,9 @@ named as the ``signoff`` command names them.
      - serious
      - Stages are planned at 14 RVT levels with 55 ps of OCV. SLVT is kept
        for repair, and lane compression takes two stages.
-     - placement run (worst slack no worse than -45 ps at SS), sign-off
-       slack check, the project's SLVT share script
+     - placement run (worst slack no worse than -45 ps at SS by ``make
+       timing``), sign-off slack check (not run yet), SLVT share check (not
+       written yet)
    * - 8
      - An SRAM clock pin (25 fF) hung on a leaf after the tree adds up to
        46 ps of skew and breaks the 60 ps clock slew limit. With RVT
@@ -104,8 +120,9 @@ named as the ``signoff`` command names them.
      - SRAM clock pins are sinks of the register tree on leaf buffers of
        their own, clock cells are LVT or SLVT, and the channels hold the
        hold cells, which are counted in the cell total.
-     - the project's insertion and skew script over every sink, sign-off
-       clocks, electrical and slack checks (hold at FF)
+     - insertion and skew check over every sink (not written yet, no
+       clock tree), sign-off clocks, electrical and slack checks with hold
+       at FF (not run yet)
    * - 9
      - A core reset alone cuts an egress frame at beat 100 without
        ``tlast``, and the receiver merges the first frame after the reset
@@ -122,8 +139,9 @@ named as the ``signoff`` command names them.
      - minor
      - No supply strap on M3 to M7. Macros are reached by via stacks from
        M9.
-     - sign-off grid, ir and routing checks (top layer M7, top supply layer
-       M9), floorplan check (routing layers)
+     - floorplan check (routing and supply layers), sign-off grid, ir and
+       routing checks with top layer M7 and top supply layer M9 (not run
+       yet)
 
 .. list-table:: Second review
    :header-rows: 1
@@ -152,8 +170,9 @@ named as the ``signoff`` command names them.
      - Port delays are counted from the mean clock arrival at the port
        registers, the tree keeps every port register within 30 ps of that
        mean, and the ingress hold cells are counted in the area.
-     - sign-off sdc, clocks (port registers near the mean) and slack
-       checks (port setup at SS, hold at FF), sign-off size check
+     - sign-off sdc check in ``signoff run --early``, sign-off size
+       check, and the sign-off clocks and slack checks, not run yet (port
+       registers near the mean, port setup at SS and hold at FF)
    * - 13
      - A frame recompressed to a narrow width can fall below the 60-byte
        Ethernet minimum, and the input's padding had no rule, so it could
@@ -170,7 +189,8 @@ named as the ``signoff`` command names them.
      - The section entry alone holds the static input format, and the
        override has its own enable bit.
      - tables (entries with the override enabled and disabled, width code
-       0 with the override enabled)
+       0 with the override enabled), workload (static sections with the
+       override on every other entry)
    * - 15
      - A frame whose flow entry is invalid had no defined treatment.
      - serious

@@ -254,8 +254,9 @@ Registers
    * - 0x2000
      - ID
      - RO
-     - 0x4648430C
-     - bits 7 to 0 ``LANES`` (0x0C at 12 lanes), bits 31 to 8 0x464843
+     - 0x46484308
+     - bits 7 to 0 ``LANES`` (0x08 at 8 lanes, 0x0C at 12 lanes), bits 31
+       to 8 0x464843
    * - 0x2004
      - STATUS
      - RO
@@ -530,5 +531,6 @@ Test
 ----
 
 ``scan_en`` must be held low in functional mode. In shift mode both clocks
-run at 200 MHz and ``scan_en`` is high. Chains 0 to 14 are on ``clk`` and
-chain 15 on ``pclk``.
+run at 200 MHz and ``scan_en`` is high. Chains 0 to 14 are to be on ``clk``
+and chain 15 on ``pclk``. The chains are not stitched yet, so ``scan_in`` is
+not connected and ``scan_out`` is held at 0.

@@ -12,11 +12,13 @@ payload size and the compression headers corrected. Frames that are not IQ
 data, or whose flow is set to pass-through, are copied unchanged.
 
 The block is one flat level, ``fhc``, with the top module ``fhc_top``. It is
-implemented on ASAP7 at 1.125 GHz with about 50,000 placed cells and seven
-single-port SRAM macros, and it is configured over APB3 on its own 100 MHz
-clock. The ports, the register map, the table entry layouts and the outcome
-of every collision between requests are given in the Dunlin FHC Interface
-document. The reference model in ``model/`` implements the function
+implemented on ASAP7 at 1.125 GHz with seven single-port SRAM macros, and it
+is configured over APB3 on its own 100 MHz clock. The engine is built with
+``LANES`` = 8, so a PRB crosses it in PARTS = 3 parts. The plan set about
+50,000 placed cells, and the netlist as built is about 1.5 times that
+(section Size). The ports, the register map, the table entry layouts and the
+outcome of every collision between requests are given in the Dunlin FHC
+Interface document. The reference model in ``model/`` implements the function
 described here, and RTL results must match it bit for bit.
 
 Function
@@ -291,91 +293,118 @@ frames_out plus the sum of the discard counters (modulo 2^32).
 Units and pipeline
 ==================
 
-A frame passes the units in the order of the table. The cell counts are
-planned estimates at 12 lanes, to be replaced by the first synthesis.
+A frame passes the units in the order of the table.
 
 .. list-table:: Units
    :header-rows: 1
-   :widths: 16 18 50 16
+   :widths: 18 20 62
 
    * - Unit
      - Module
      - Function
-     - Cells (planned)
    * - Ingress
      - ``fhc_ingress``
-     - registers ``s_axis_*`` at the west edge, then a FIFO of 8 beats with
-       a read side for the parser and one for the unpacker
-     - 4,000
+     - registers ``s_axis_*`` at the west edge, then a FIFO of 8 beats, read
+       through register views of two beats for the parser and three for the
+       unpacker
    * - Parser
      - ``fhc_parser``
      - decodes the Ethernet, eCPRI, application and section headers ahead
        of the unpacker, requests the lookups and writes the descriptor FIFO
        (8 entries) and the header FIFO (4 frames)
-     - 3,000
    * - Lookup
      - ``fhc_lookup``
      - flow and section table macros, arbitration between lookups and
        register accesses, and the clear engine
-     - 2,500
    * - Unpacker
      - ``fhc_unpacker``
-     - bit-granular extraction over a two-beat window into ``LANES``
-       mantissas and the parameter byte
-     - 7,000
+     - extraction over a two-beat window into ``LANES`` mantissas and the
+       parameter byte
    * - Lanes
      - ``fhc_lane`` times ``LANES``
      - decompression, rounding, shift and saturation
-     - 12 x 900
    * - Exponent
      - ``fhc_exponent``
      - block exponent of each PRB, token sideband, saturation count
-     - 800
    * - Packer
      - ``fhc_packer``
      - packs headers, parameter bytes and mantissas into 256-bit beats,
        pads short frames and counts the output bytes
-     - 8,000
    * - Output buffer
      - ``fhc_outbuf``
-     - write FIFO, ring of 512 beats, frame records, commit or discard
-     - 3,500
+     - write FIFO of 8 beats, ring of 512 beats, record FIFO of 32 frames,
+       commit or discard
    * - Egress
      - ``fhc_egress``
-     - reads committed frames, patches the payload size, skid buffer and
-       ``m_axis_*`` registers at the east edge
-     - 2,500
+     - reads committed frames, patches the payload size, skid buffer of 5
+       beats and ``m_axis_*`` registers at the east edge
    * - Registers
      - ``fhc_apb``, ``fhc_regs``
      - APB3 slave on ``pclk``, handshake into the core, control, status
        and counters
-     - 2,500
 
 Every macro, clock gate and synchronizer stands behind a wrapper
 (``fhc_sram_256x64``, ``fhc_sram_256x128``, ``fhc_clock_gate``, ``fhc_sync``
-and ``fhc_reset_sync``). The units total about 45,000 synthesized cells.
+and ``fhc_reset_sync``).
 
 The parser reads the ingress FIFO ahead of the unpacker and hands each frame
 over as descriptors: one for the frame, one for each section (offsets,
 widths, PRB count and the table parameters) and one for the frame end. It
 ends a frame's descriptors as soon as parsing ends and skips to the frame's
-last beat. The unpacker takes the bits of one PRB part (``LANES`` values)
-each cycle, skips a section header by adding its length to its offset, and
-loads its window and offset straight from the descriptor at a frame start.
-Each network is two stages, a byte or nibble shift over the two-beat window
-and then the bit shift with the lane split. The packer does the reverse.
+last beat. It looks up a frame's flow entry as the frame starts, before the
+frame class is known, and looks up the first section in the cycle in which
+the flow entry arrives when that section's header is already captured. The
+unpacker takes the bits of one PRB part (``LANES`` values) each cycle, skips
+a section header by adding its length to its offset, and loads its window
+and offset straight from the descriptor at a frame start. Every field starts
+on a 4-bit boundary, so each network is two stages, a nibble shift over the
+two-beat window and then the lane split by width. The packer does the
+reverse.
+
+The ingress presents its head beats to the parser and the unpacker from
+registers, refilled from the FIFO entries on a pop, so that no read pointer
+drives the wide multiplexers directly. Every select that reaches hundreds of
+multiplexer inputs is held in replicated registers, one copy for each slice
+of the network it drives (the ingress views, the offsets of the unpacker and
+packer, the packer's first-stage controls and the output buffer's write FIFO
+read select).
 
 A PRB crosses the lanes as PARTS = 24 / ``LANES`` parts in consecutive
-cycles. The block exponent needs the significant bits of every part, so part
-0 is delayed until the last part is known. Rounding, shifting and saturation
-take two stages. Pass-through frames bypass the lanes at one beat a cycle,
-and the unpacker starts one only when the lanes are empty, so that frame
-order is kept.
+cycles, 3 at 8 lanes. The block exponent needs the significant bits of every
+part, so part 0 is delayed until the last part is known. Rounding, shifting
+and saturation take two stages, and the lane latency is PARTS + 5 cycles (8
+at 8 lanes). The unpacker marks the last token of a transformed frame
+(``frame_end``) when the frame's last beat is already in its window, so the
+packer closes the frame in that token's cycle and a frame end costs no
+cycle. A separate end token remains for dropped frames, truncated frames and
+frames whose padding runs over more beats. Pass-through frames bypass the
+lanes at one beat a cycle, and the unpacker starts one only when the lanes
+are empty, so that frame order is kept.
 
 Frames are stored whole in the output buffer before they leave, because the
 payload size and the discard decision are known only at the end of a frame.
 The latency through the block is therefore at least the frame's length in
 beats.
+
+Size
+----
+
+The plan estimated about 45,000 synthesized cells and 50,000 placed cells.
+The first synthesis gave 76,543 cells at 8 lanes and 83,010 at 12 lanes (runs
+trial-synth-8 and trial-synth-12, in the run record First synthesis and the
+lane count). With the adders left to Yosys and ABC, the netlist at 8 lanes
+has 73,465 cells (run place-adders, in the run record First placements:
+adders and fan-out). The design is therefore about 1.5 times the planned
+50,000 placed cells before placement adds taps, hold cells and buffers, and
+the cell count is well above the plan.
+
+The excess is mostly flops, about twice the plan's figure. The ingress FIFO
+is read through five 280-bit views of eight entries, the output buffer's
+write FIFO holds 8 beats and its record FIFO 32 frames, and the parser's
+descriptor and header FIFOs hold 1,744 flops. ASAP7 flops have only an
+inverted output, so about one inverter comes with each flop. The FIFOs were
+not reduced, because their depths are part of the throughput analysis
+(section Throughput).
 
 Memories
 ========
@@ -408,7 +437,8 @@ cycle t gives read data in cycle t+3.
        ``u_even_hi`` (bits 127 to 0 and 255 to 128), odd beats in
        ``u_odd_lo`` and ``u_odd_hi``.
 
-A lookup wins its macro's cycle over a register access, and a waiting
+A lookup request in cycle t returns its entry with a valid pulse in cycle
+t+3. A lookup wins its macro's cycle over a register access, and a waiting
 register access is granted within 4 cycles. After a core reset the clear
 engine writes zero to every word of the three table macros, one word a
 macro a cycle, in 256 cycles (228 ns). No frame is accepted until it has
@@ -423,13 +453,17 @@ egress reads committed frames in order and replaces the payload size bytes
 from the record as beat 0 passes, so no SRAM word is rewritten. Writer and
 reader own the two banks in alternate cycles, so each side moves one beat a
 cycle. A write FIFO of 8 beats takes the packer's beats, up to two a cycle,
-while the writer waits for its bank.
+while the writer waits for its bank. The egress reads a beat in cycle t and
+has it in cycle t+3, and it issues a read only while its skid buffer of 5
+beats has room for every beat on its way, so ``m_axis_tready`` can fall in
+any cycle without a beat being lost.
 
 The ring holds 512 beats so that a frame of the largest size (256 beats) can
 be written while another of that size drains. The record FIFO is sized by
 the shortest frames. With sections of at least 4 PRBs, a transformed frame
-takes the engine at least 8 cycles at 12 lanes, so at most 32 frames are
-written while a 256-beat frame drains at one beat a cycle. The writer stops
+takes the engine at least 12 cycles at 8 lanes, so at most 22 frames are
+written while a 256-beat frame drains at one beat a cycle. At 12 lanes the
+figures are 8 cycles and 32 frames, so 32 entries serve both lane counts. The writer stops
 only when the ring or the record FIFO is full, never because an earlier
 frame is still draining.
 
@@ -440,32 +474,42 @@ record FIFO has fewer than 4 free entries. A PRB already started completes.
 Throughput
 ==========
 
-The engine takes one PRB every 24 / ``LANES`` cycles, 2 cycles at the
-planned 12 lanes, and must sustain it with the egress never stalled. At
-width 16 a BFP PRB is 49 bytes, so the engine reads at most 24.5 bytes a
-cycle, against 32 that the ingress can bring, and writes at most 24.5,
-against 32 that the egress can drain.
+The engine takes one PRB every 24 / ``LANES`` cycles, 3 cycles at 8 lanes
+(2 at 12 lanes), and must sustain it with the egress never stalled. At width
+16 a BFP PRB is 49 bytes, so at 8 lanes the engine reads at most 16.3 bytes
+a cycle (24.5 at 12 lanes) against 32 that the ingress can bring, and writes
+at most as many against 32 that the egress can drain.
 
 Headers and lookups cost the engine no cycles when every section holds at
-least 4 PRBs (8 cycles at 12 lanes), because the parser runs ahead on the
-ingress FIFO and finishes a section in fewer cycles than that. A frame
-boundary costs no cycle either. The last beat of a frame can hold less than
-half a PRB and the next frame's header can be longer than a beat, so the
-unpacker loads its window for the next frame's first PRB from any of the
-first three FIFO beats, and the packer loads the next header while it
+least 4 PRBs (12 cycles at 8 lanes, 8 at 12 lanes), because the parser runs
+ahead on the ingress FIFO and finishes a section in fewer cycles than that.
+A static section of four 16-bit PRBs takes the parser 9 to 10 cycles (the
+parser's unit test, in the run record First synthesis and the lane count).
+A frame boundary costs no cycle either, because the last token of a frame
+carries ``frame_end`` (section Units and pipeline). The last beat of a frame can hold
+less than half a PRB and the next frame's header can be longer than a beat,
+so the unpacker loads its window for the next frame's first PRB from any of
+the first three FIFO beats, and the packer loads the next header while it
 flushes the last beat of the frame before, writing two beats in that cycle.
 
 ``LANES`` is 8 or 12, and elaboration stops on any other value. The first
-synthesis counts the cells, and ``LANES`` is set to whichever of 8 and 12
-comes nearer to 50,000 placed cells. The requirements also admit 24 lanes,
-but one PRB a cycle at width 16 is 49 bytes, more than the 32 bytes of a
-beat on either stream, and its 392 bits overrun the 512-bit window at any
-offset beyond 120 bits. So 24 lanes cannot sustain the throughput.
+synthesis counted both (section Size), and ``LANES`` was set to 8, which came
+nearer the planned 50,000 placed cells. It also suits the parser, whose 9 to
+10 cycles for a static 4-PRB section fit within the 12 engine cycles of that
+section at 8 lanes, where 12 lanes would leave only 8. The requirements also
+admit 24 lanes, but one PRB a cycle at width 16 is 49 bytes, more than the 32
+bytes of a beat on either stream, and its 392 bits overrun the 512-bit
+window at any offset beyond 120 bits. So 24 lanes cannot sustain the
+throughput.
 
-The workload run of the testbench measures ``cycles_per_prb`` from the
-egress port over back-to-back frames of mixed sizes (a large frame, then
-short ones), with ``m_axis_tready`` held high. The goal is
-``cycles_per_prb * lanes / 24 <= 1.0``.
+The workload run of the testbench measures ``cycles_per_prb`` at the egress
+port over back-to-back frames of mixed sizes (a large frame, then short
+ones), with ``m_axis_tready`` held high. It is the number of cycles from the
+first beat of the first measured frame to the first beat of the last, divided
+by the PRBs of the measured frames after the first. The bank phase at both
+ends leaves about two cycles of uncertainty. The goal is
+``cycles_per_prb * LANES / 24 <= 1.0``, and the measured figure is kept with
+its run in runs/.
 
 Clocks and modes
 ================
@@ -497,10 +541,15 @@ The request, acknowledge and core-in-reset signals cross through two-flop
 synchronizers (``fhc_sync``). The address, write data and direction are held
 stable in the APB domain while the request is high, and the read data and
 error are held stable in the core while the acknowledge is high, so both are
-qualified crossings. Every path between the clocks is bounded by a maximum
-delay of one period of the capturing clock, with no hold check. This bound
-follows from the synchronizers, which take the qualifier at least one
-capturing period after the data was launched.
+qualified crossings. Every path between the clocks, in both directions, is
+bounded by a maximum delay of one core period (888.8 ps) without clock
+latency, with no hold check. The bound keeps the skew of the held bus below
+the delay of the synchronizer that carries its qualifier. In shift mode the
+bound is one shift period (5 ns), because no chain mixes the clocks.
+
+The reset inputs are bounded in the same way up to the first stage of their
+synchronizers, by one period of their own clock (888.8 ps for ``rst_n`` and
+10 ns for ``presetn``, 5 ns for both in shift mode), with no hold check.
 
 Resets
 ======
@@ -606,19 +655,27 @@ Stage budget
 
 At about 47 ps for an RVT gate with its wire at SS, 665 ps hold 14 levels.
 Stages are planned at 14 RVT levels, and SLVT cells (at most 25% of all
-cells) are kept for repair. The lane's round, shift and saturate is 16
+cells) are kept for repair. The flow maps to RVT and LVT cells only so far. The lane's round, shift and saturate is 16
 levels, so it takes two stages. Skew between neighbouring registers on one
 leaf is small and is not budgeted apart. At placement the trial target is a
-worst slack no worse than -45 ps at SS.
+worst slack no worse than -45 ps at SS, read from the placed database with
+placement parasitics (``make timing``).
 
 The offset accumulators of the unpacker and packer add each cycle's
-consumed or produced bits to a 9-bit offset, and must close in one cycle
-with no timing exception, because the position of each beat depends on the
-widths of the one before. The increment for a section is computed from its
-descriptor beforehand, so the loop is one 9-bit add, a compare and a mux,
-planned at 13 levels with the select buffering. The offset register is
-replicated, one copy with its own adder for each slice of at most 64
-multiplexers a select bit, so no select net has a large fanout.
+consumed or produced nibbles to a 7-bit offset (a nibble position in a beat
+and its carry), and must close in one cycle with no timing exception,
+because the position of each beat depends on the widths of the one before.
+The increments for a section are computed from its descriptor beforehand,
+and the sums for every step are formed from registers ahead of the
+decision, so the loop is one 6-bit add, a compare and a mux, planned at 13
+levels with the select buffering. The offset register is replicated, one
+copy with its own adder for the control and one for each of the eight
+slices of the network, so no select net has a large fanout.
+
+The flow leaves every adder to Yosys and ABC, which map carries as a
+parallel prefix. The platform's adder map built ripple chains of half
+adders, and a 32-bit counter took 1.18 ns at SS with it (run trial-place-8,
+in the run record First placements: adders and fan-out).
 
 SRAM paths
 ----------
@@ -653,14 +710,19 @@ the clock pin instead, it would take 300 ps off the egress budget and add
      - 400 ps
      - 432 ps
      - two gate levels, wire, setup
-   * - egress registers to ``m_axis_*``
+   * - port registers to ``m_axis_*`` and ``s_axis_tready``
      - 445 ps
      - 888.8 - 445 - 27 - 30 = 387 ps
      - clock to output (100 ps), output buffer, wire
-   * - ``apb_*``
+   * - ``apb_*`` inputs and outputs
      - 4 ns
      - 10 - 4 - 0.027 = 5.97 ns
      - bridge logic and wire
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries
+10 fF. In shift mode ``scan_in`` and ``scan_out`` have 2 ns each way on
+``clk``, and the stream and APB ports keep their functional budgets against
+the shift clocks.
 
 For hold at FF the minimum port delay is 0. An ingress register clocked
 30 ps after the mean needs its data 30 + 8 ps after the mean plus its hold
@@ -677,82 +739,102 @@ Floorplan
 Core size
 ---------
 
-.. list-table:: Core area
+The flow sizes the core from the synthesized area of each run, cells and
+macros together, at a utilization of 42.4% (``CORE_UTILIZATION``) on a
+rectangle 1.6 wide to 1 tall (``CORE_ASPECT_RATIO`` 0.625, height over
+width). Taps, the scan flop swap and the placement buffers raised the
+utilization from a synthesized 44% to 47.7% (run place-adders, in the run
+record First placements: adders and fan-out), a factor of 1.084. So 42.4%
+at synthesis gives 46% for cells, taps and macros after placement, which the
+floorplan check holds within one point.
+
+.. list-table:: Core area at the cell area of run trial-synth-8
    :header-rows: 1
    :widths: 60 20 20
 
    * - Item
      - um2
      - Status
-   * - 50,000 standard cells at a mean of 0.15 um2
-     - 7,500
-     - planned
-   * - about 6,000 tap and end cells of 0.029 um2
-     - 175
-     - planned
+   * - standard cells, synthesized at 8 lanes
+     - 10,053
+     - measured
    * - three ``fakeram_256x64`` (16.72 x 42 um, 702 um2 each)
      - 2,107
      - fixed
    * - four ``fakeram_256x128`` (16.72 x 84 um, 1,404 um2 each)
      - 5,618
      - fixed
-   * - total
-     - 15,400
+   * - total at synthesis
+     - 17,778
      -
+   * - core, 17,778 / 0.424
+     - 41,929
+     - derived
 
-At 46% utilization (cells, taps and macros over the core) the core is
-15,400 / 0.46 = 33,500 um2. On a rectangle 1.6 wide to 1 tall that is
-232 um by 145 um. The outline is fixed from the measured cell area at RTL
-freeze.
+On a rectangle 1.6 wide to 1 tall that core is 259 um by 162 um. The outline
+moves with the synthesized area, so it is fixed from the netlist at RTL
+freeze. The core lies 2 um inside the die on every side.
 
 Macros and channels
 -------------------
 
 Every macro has its signal pins on M4 along its west long side, and is
-turned MY to face east. Macros are placed in pairs, the west one mirrored,
-facing a shared channel of at least 14 um, and back to back otherwise. The
-channel of an output-buffer pair holds the 532 registers that drive and
-capture the pins of both macros and about 1,100 hold cells, about 260 um2
-(planned). Over the 84 um of the channel that is 3.1 um of row at full
-density, and 14 um leaves room at a low density for the pin escapes and
-the hold trees. A table pair needs half of that over half the length, so
-the same width serves. A row narrower than 14 um beside a macro gets no
-tap, so every gap beside a macro is either 14 um or more, or left empty.
+turned MY to face east. Macros are placed in pairs, the west one turned MY
+and the east one R0, facing a shared channel, and back to back otherwise.
+The flow makes each channel 14 um plus one site (14.054 um), so that the
+rows cut beside it are still 14 um wide after snapping. The channel of an
+output-buffer pair holds the 532 registers that drive and capture the pins
+of both macros and about 1,100 hold cells, about 260 um2 (planned). Over the
+84 um of the channel that is 3.1 um of row at full density, and 14 um leaves
+room at a low density for the pin escapes and the hold trees. A table pair
+needs half of that over half the length, so the same width serves.
 
-Macros are flush with the core edge. Placement blockages keep logic out of
-the space between a macro and the core edge.
+Macros are flush with the core edge, the north row within one M4 track of
+it. A row narrower than 14 um gets no tap, so every strip between a macro
+and the core edge that is narrower than a channel is blocked whole for
+placement. Taps are placed at most 25 um apart along every row.
 
-.. list-table:: Regions (x from the west edge, y from the south edge)
+.. list-table:: Macro placement (x from the west core edge, E the core width)
    :header-rows: 1
    :widths: 30 70
 
-   * - Region
+   * - Macros
+     - Place
+   * - Flow and section tables
+     - against the north edge. The flow table (MY) at x = 30 um and section
+       table 0 (R0) at x = 60.8 um face one channel. Section table 1 (MY) at
+       x = 77.5 um is back to back with section table 0 and faces its own
+       channel, which ends at x = 108.3 um.
+   * - Output buffer
+     - against the south edge (y = 0 to 84 um), from x = E - 110.2 um to
+       x = E - 15 um, as two pairs. ``u_even_lo`` (MY) and ``u_even_hi``
+       (R0) face one channel, ``u_odd_lo`` (MY) is back to back with
+       ``u_even_hi``, and ``u_odd_lo`` and ``u_odd_hi`` (R0) face the second
+       channel. Each channel holds its pair's read and write registers and
+       hold cells.
+
+No region or fence is set for the logic. The placer is left to put each unit
+near the pins and macros that it connects to, and the intended positions
+follow from the data flow.
+
+.. list-table:: Intended positions of the logic (planned)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Units
      - Place
    * - Ingress registers and FIFO
      - x = 0 to 25 um, full height, beside the ingress pins
-   * - Flow and section tables
-     - against the north edge (y = 103 to 145 um). Flow table mirrored at
-       x = 30 um and section table 0 at x = 60.7 um face one channel.
-       Section table 1 is mirrored at x = 77.4 um, back to back with
-       section table 0, and faces its own channel, which ends at x = 108 um.
    * - Parser and lookup
      - x = 25 to 110 um, below the tables
    * - Network (unpacker, lanes, packer)
-     - x = 75 to 175 um above y = 84 um, and x = 75 to 122 um below it,
-       with the unpacker west of the lanes and the packer east of them
-   * - Output buffer
-     - against the south edge (y = 0 to 84 um), x = 122 to 216.9 um, as
-       two mirrored pairs (even bank, then odd bank), each facing one 14 um
-       channel that holds its read and write registers and hold cells
+     - east of the table channel and above the output buffer, and west of
+       the output buffer below y = 84 um, with the unpacker west of the
+       lanes and the packer east of them
    * - Egress
-     - above the output buffer, and x = 216.9 to 232 um along the east edge
+     - above the output buffer, and in the 15 um strip along the east edge
    * - APB bridge, registers, reset synchronizers
      - the south-west corner
-
-The regions are guides for the placer and not fences. The network region,
-less the tables and their channels in its north-west part, is about
-8,650 um2, against about 4,000 um2 of network cells (planned), so it is
-filled to about 46%, like the core.
 
 Pins
 ----
@@ -768,15 +850,17 @@ Pins
    * - west (ingress)
      - 291
      - M4, M6
-     - 0.5 um over 145 um, against track pitches of 0.048 and 0.064 um
+     - about 0.55 um over the full height, against track pitches of 0.048
+       and 0.064 um
    * - east (egress)
      - 291
      - M4, M6
-     - 0.5 um over 145 um
+     - about 0.55 um over the full height
    * - south, within 70 um of the south-west corner
      - 120
      - M5, M7
-     - 0.58 um over 70 um, against track pitches of 0.048 and 0.064 um
+     - 0.57 um, with the pin centres within 68 um of the corner so that
+       the pin edges stay within 70 um
 
 The south pins are ``clk``, ``pclk``, both resets, the APB and the scan
 ports. The ``clk`` pin is placed there because the fabric's clock spine
@@ -785,8 +869,9 @@ reaches the block at that corner.
 Power grid
 ==========
 
-Signals use M1 to M7. The grid is made of straps on M8 (horizontal) and M9
-(vertical) over the whole core. Where an M9 strap crosses the M1 and M2
+Signals use M1 to M7, and the router is given M2 to M7. The grid is made of
+straps on M8 (horizontal) and M9 (vertical) over the whole core, and the
+block's supply pins are its M9 straps. Where an M9 strap crosses the M1 and M2
 rails of the standard cells or a macro's M4 supply pins, a via stack
 connects them. No supply strap is drawn on M3 to M7. The block is fed over
 its M9 pins by the chip's grid, whose own drop is outside the block's
@@ -795,30 +880,34 @@ share.
 The static drop must stay within 3% of the supply on each rail (21 mV at
 the typical corner's 0.7 V) at the workload's power. Each ``fakeram_256x64``
 is taken at 1.5 mW and each ``fakeram_256x128`` at 3 mW, 16.5 mW in all, and
-the standard cells at about 40 mW (planned, replaced by the power check's
-figure).
+the standard cells at about 40 mW (planned at the plan's cell count, to be
+replaced by the power check's figure).
 
-.. list-table:: Grid (planned)
+.. list-table:: Grid
    :header-rows: 1
    :widths: 24 76
 
    * - Item
      - Plan
    * - M9 straps
-     - 1.6 um wide, one VDD and one VSS strap every 8 um. The pitch is set
-       below half a macro width (8.36 um), so that every macro is crossed
-       by at least two straps of each net.
+     - 1.6 um wide, 2.4 um apart, one VDD and one VSS strap every 8 um. The
+       pitch is set below half a macro width (8.36 um), so that every macro
+       is crossed by at least two straps of each net.
    * - M8 straps
-     - 1.6 um wide, one of each net every 16 um, tying the M9 straps
-       together
+     - 1.6 um wide, 2.4 um apart, one of each net every 8 um, tied to the
+       M9 straps only
    * - rails
-     - M1 and M2 followpins, 0.018 um wide, fed at every M9 crossing
+     - M1 and M2 followpins, 0.018 um wide, fed by a via stack from M2 to M9
+       at every M9 crossing
+   * - macros
+     - their M4 supply pins reached by via stacks from M9
 
 With the M9 straps fed along their length, the drop lies in the rails and
-the via stacks. The 57 mA of standard-cell current spread over about
-48,000 um of VDD rail (one rail serves two rows) is 1.2 uA a um. Between two stacks 8 um apart a rail
-of 28 ohm a um drops 1.2 uA x 28 x 8^2 / 8 = 0.3 mV, and each stack of about
-80 ohm carries 10 uA, so 0.8 mV. A ``fakeram_256x128`` draws 4.3 mA through
+the via stacks. On the core of section Core size, the 57 mA of
+standard-cell current spreads over about 63,000 um of VDD rail (one rail
+serves two rows, and the macros take 7,725 um2), 0.9 uA a um. Between two
+stacks 8 um apart a rail of 28 ohm a um drops 0.9 uA x 28 x 8^2 / 8 =
+0.2 mV, and each stack of about 80 ohm carries 7 uA, so 0.6 mV. A ``fakeram_256x128`` draws 4.3 mA through
 at least 218 stacks, for about 1 mV. The planned drop is therefore a few
 millivolts, well within the 21 mV.
 
@@ -828,7 +917,7 @@ Clock tree
 The ``clk`` pin is at the south-west corner. A buffered trunk on M6 and M7
 runs from the pin to the centre of the die, and the tree is built from
 there. The farthest sinks, the egress registers in the north-east corner,
-are 377 um from the pin. Clock buffers and gates are LVT or SLVT. Each SRAM
+are about 420 um from the pin on the core of section Core size. Clock buffers and gates are LVT or SLVT. Each SRAM
 clock pin (25 fF, the load of about 50 flop clock pins) is a sink of the
 register tree on a leaf buffer of its own, so the macros arrive with the
 registers and not on a separate tree. ``pclk`` has its own small tree in
@@ -841,21 +930,24 @@ the south-west corner.
    * - Part
      - ps
      - Total
-   * - trunk from the pin to the centre, 188 um of buffered wire
-     - 110
-     - 110
-   * - centre to the farthest region, 189 um of buffered wire
-     - 110
-     - 220
+   * - trunk from the pin to the centre, 210 um of buffered wire
+     - 123
+     - 123
+   * - centre to the farthest region, 210 um of buffered wire
+     - 123
+     - 246
    * - clock gate (ICGx1, LVT)
      - 40
-     - 260
+     - 286
    * - leaf buffer and leaf wire
      - 50
-     - 310
+     - 336
    * - margin to the 350 ps limit
-     - 40
+     - 14
      - 350
+
+The buffered wire is taken at 0.585 ps a um, as in the plan. The margin is
+smaller than the plan's 40 ps because the core is larger than planned.
 
 .. list-table:: Skew budget (planned)
    :header-rows: 1
@@ -889,17 +981,22 @@ skew between the register's leaf and the macro's. At about 13 ps a cell that
 is two to five HB1xp67 cells a pin, about 3,100 at a mean of four. With
 about 870 at the ingress inputs and a few at the APB inputs, about 4,000
 hold cells (235 um2) are planned. With about 1,000 clock and repair buffers
-they take the 45,000 synthesized cells to the 50,000 placed cells.
+they add about 5,000 cells to the synthesized count (planned).
 
 Scan and clock gating
 =====================
 
-Every flop is a scan flop (ASAP7 SDFH, which has only QN). Sixteen chains
-are stitched by location after placement. Fifteen share the core domain's
-flops equally, and the sixteenth holds the APB domain's flops, so that no
-chain mixes clocks. No chain ends on the first stage of a synchronizer.
-Shift runs at 200 MHz with ``scan_en`` high. The scan ports stand in the RTL,
-with ``scan_out`` driven low from registers until the chains are stitched.
+Every flop is a scan flop (ASAP7 SDFH, which has only QN). Synthesis maps
+the flops to ``DFFHQN``, and after the floorplan the flow swaps each one for
+the ``SDFH`` of the same drive and threshold voltage, with its scan enable on
+``scan_en`` and its scan input tied low until the chains are stitched. The
+flow stops on any other sequential cell. Sixteen chains are to be stitched
+by location after placement (planned, not built yet). Fifteen share the core
+domain's flops equally, and the sixteenth holds the APB domain's flops, so
+that no chain mixes clocks. No chain ends on the first stage of a
+synchronizer. Shift runs at 200 MHz with ``scan_en`` high. The scan ports
+stand in the RTL, with ``scan_out`` driven low from registers until the
+chains are stitched.
 
 Register groups with a common enable (FIFO entries, lane stages, the packer
 window, counters and the table staging register) are clocked through
@@ -909,25 +1006,40 @@ Targets measured by the project
 ===============================
 
 The sign-off command judges timing, layout, the DRC and LVS decks and
-function. The project's own scripts measure the rest.
+function. The project's own checks measure the rest. Those that need a
+clock tree, routing or stitched chains are not written yet.
 
 .. list-table:: Project measurements
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 26 40
 
    * - Target
      - Limit
-   * - utilization
-     - 46%
+     - Check
+   * - utilization, core shape, macro sides, channels, keep-outs, pin edges
+       and layers, supply layers
+     - 46% within one point, 1.6 : 1
+     - floorplan check (``scripts/check_floorplan.tcl``, run by ``make
+       check-floorplan`` on the placed database)
+   * - ``LANES``
+     - 8 or 12
+     - lane-count check (``tests/elaboration/check_lanes.sh``), which must
+       elaborate at 8 and 12 and stop at 24, 16 and 6
    * - clock insertion delay over every sink
      - at most 350 ps at SS
+     - not written yet (no clock tree)
    * - clock skew over every sink
      - at most 80 ps
+     - not written yet (no clock tree)
    * - SLVT share
      - at most 25% of cells
+     - not written yet (the flow maps to RVT and LVT only so far)
    * - global route overflow in the network region
      - no GCell over capacity
+     - not written yet (no global route)
    * - scan shift simulation
      - every chain shifts a pattern through
+     - not written yet (chains not stitched)
    * - four-state simulation
      - no control output unknown after reset
+     - not written yet
