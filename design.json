@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/fhc_func.sdc",
-      "constraints/fhc_shift.sdc"
+      "constraints/fhc_func.sdc"
     ]
   },
   "goal": {

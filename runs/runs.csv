@@ -1,4 +1,8 @@
-run,lanes,stage reached,cells,cell area um2,WNS ps,TNS ns,hold ps,overflow,DRC,record
-trial-synth-12,12,synthesis,83010,10799,,,,,,runs/first_synthesis.rst
-trial-synth-8,8,synthesis,76543,10053,,,,,,runs/first_synthesis.rst
-trial-place-8,8,global placement,,,-608,-101.8,,,,runs/first_placement.rst
+run,lanes,stage reached,synthesized cells,placed cells,taps,cell area um2,utilization %,WNS ps,TNS ns,hold ps (SS ideal clocks),overflow,DRC,record
+trial-synth-12,12,synthesis,83010,,,10799,,,,,,,runs/first_synthesis.rst
+trial-synth-8,8,synthesis,76543,,,10053,,,,,,,runs/first_synthesis.rst
+trial-place-8,8,global placement,76543,,,,,-608.6,-101.8,not run,no global route,not run,runs/first_placement.rst
+place-adders,8,global placement,73465,74190,5578,11051,47.7,-166.1,-76.3,not run,no global route,not run,runs/first_placement.rst
+place-ingress,8,global placement,78774,76756,5945,12132,46,-73.4,-1.09,not run,no global route,not run,runs/placement_closure.rst
+place-fanout,8,global placement,76503,74639,5967,12281,45.6,-34.3,-1.06,20.6,no global route,not run,runs/placement_closure.rst
+place-final,8,global placement,77061,74108,5959,12227,45.5,-0.8,-0.0008,20.7,no global route,not run,runs/placement_closure.rst

@@ -17,23 +17,29 @@ every collision between requests in `doc/interface.rst`, and the review of the p
 ## Status
 
 The design is **not signed off**. The RTL, testbench, constraints and the flow through global placement are
-in place; clock tree, routing and GDS are not built yet. Every miss stands in `signoff/pending`.
+in place and meet the trial targets at placement. Scan stitching, the clock tree, routing and GDS are not
+built yet, and every check that needs them stands open in `signoff/pending`.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | see runs/ | see runs/ |
-| Lanes (8 or 12) | 8 | `signoff run --only bench` |
-| Cells: about 50,000 placed | see runs/ | see runs/ |
-| Core clock 1.125 GHz at SS with 5% OCV and 27 ps uncertainty | placement only, see runs/ | see runs/ |
-| APB clock 100 MHz, asynchronous | constrained; not routed | |
-| Scan shift at 200 MHz, full scan, clock gating | scan flops swapped in, chains not stitched | |
+| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 | bench workload, `make function` |
+| Lanes (8 or 12) | 8; elaboration stops on any other count | `tests/elaboration/check_lanes.sh` |
+| About 50,000 placed cells | 74,108 placed cells and 5,959 taps (77,061 synthesized); about 1.5 times the plan, see runs/first_synthesis.rst | place-final |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps uncertainty | WNS -0.8 ps, TNS -0.8 ps at global placement, ideal clocks, no repair | place-final |
+| Offset loops meet setup with no exception | no exception; the worst loop copy is the one -0.8 ps endpoint at placement | place-final |
+| APB clock 100 MHz, asynchronous | constrained (crossings bounded by one core period) | `signoff run --early` |
+| Scan shift at 200 MHz, full scan, clock gating | every flop swapped to a scan flop, ICG clock gates; chains not stitched | |
 | Insertion delay 350 ps, skew 80 ps | no clock tree yet | |
-| SLVT at most 25% of cells | 0% (RVT and LVT only so far) | |
-| Utilization 46% on a 1.6 : 1 rectangle | see runs/ | |
-| Pins by edge, signals on M1 to M7, power on M8 and M9 | floorplan check | `make check-floorplan` |
+| SLVT at most 25% of cells | 0% (the flow maps to RVT and LVT) | place-final |
+| Utilization 46% on a 1.6 : 1 rectangle | 45.54%, core 266.11 x 166.05 um (1.603 : 1) | `make check-floorplan` |
+| Pins by edge, macros paired on 14 um channels, signals M2 to M7, power M8 and M9 | as planned | `make check-floorplan` |
 | Static IR drop within 3% per rail | not run | |
-| Offset loop meets setup with no exception | see runs/ | |
 | No GCell over capacity in the network region | no global route yet | |
+| Mutants: 26 of 30 and 14 of 20 caught | 30 of 30 and 17 of 20 | `make function` |
+
+The run records are in `runs/` (table `runs/runs.csv`). The throughput figure is the bench's own measurement
+from the egress port (its definition is in `tb/fhc_tb.sv`), which holds about two cycles of uncertainty at
+the ends of the window.
 
 ## Tools
 
@@ -48,6 +54,8 @@ Python 3. Nothing else is installed by the project.
 | `make test` | the CI test: model unit tests, the lane-count elaboration check, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan check |
 | `make vectors` | regenerates the bench vectors in `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stages; the database of each stage stays under `build/flow` |
+| `make timing`, `make image` | the placed timing report by path group, and the layout picture `runs/images/placed.png` |
+| `make function` | `signoff run --only lock,design,bench,mutants` |
 
 `.ci/run` calls `make test`. `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
