@@ -57,7 +57,7 @@ Python 3. Nothing else is installed by the project.
 | `make timing`, `make image` | the placed timing report by path group, and the layout picture `runs/images/placed.png` |
 | `make function` | `signoff run --only lock,design,bench,mutants` |
 
-`.ci/run` calls `make test`. `build/` may be a link to a folder elsewhere; every result is rebuilt from the
+`.ci/run` runs the targets of `make test` one at a time and prints how many passed. `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files.
 
 ## Layout of the repository
