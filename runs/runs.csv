@@ -6,3 +6,4 @@ place-adders,8,global placement,73465,74190,5578,11051,47.7,-166.1,-76.3,not run
 place-ingress,8,global placement,78774,76756,5945,12132,46,-73.4,-1.09,not run,no global route,not run,runs/placement_closure.rst
 place-fanout,8,global placement,76503,74639,5967,12281,45.6,-34.3,-1.06,20.6,no global route,not run,runs/placement_closure.rst
 place-final,8,global placement,77061,74108,5959,12227,45.5,-0.8,-0.0008,20.7,no global route,not run,runs/placement_closure.rst
+cts-stock,8,global route (stopped),77061,,,,,,,not judged,no figure (GRT-0229),not run,runs/clock_tree_trial.rst
