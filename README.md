@@ -8,9 +8,9 @@ for (or expands it to 16 bits), packs the result into 256-bit beats and sends th
 payload size and compression headers corrected. Frames are held whole in a two-frame output buffer, so every
 header leaves corrected. It is implemented flat on ASAP7 with seven SRAM macros, configured over APB3.
 
-The function and the physical plan are in `doc/specification.rst`, the ports, registers and the outcome of
-every collision between requests in `doc/interface.rst`, and the review of the plan in
-`doc/design_review.rst`. The bit-exact reference model is `model/fhc_model.py`.
+The function and the physical plan are given in the Dunlin FHC Specification, the ports, registers and the
+outcome of every collision between requests in the Dunlin FHC Interface document, and the review of the plan
+in the Dunlin FHC Design Review, all in `doc/`. The bit-exact reference model is in `model/`.
 
 ![placed layout](runs/images/placed.png)
 
