@@ -18,10 +18,11 @@ vectors:
 	$(PYTHON) tests/cases/generate.py
 
 function:
-	$(SIGNOFF) run signoff/fhc.toml --only lock,design,bench,mutants --out build/signoff/function -j $(THREADS)
+	$(SIGNOFF) run signoff/fhc.toml --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(THREADS)
 
 include flow/flow.mk
 include flow/image.mk
+include flow/signoff.mk
 
 clean:
 	rm -rf build/flow build/signoff

@@ -31,6 +31,16 @@ set_input_delay {*}$core_clock -min 0 $stream_inputs
 set_output_delay {*}$core_clock -max 445 $stream_outputs
 set_output_delay {*}$core_clock -min 0 $stream_outputs
 
+# scan ports on clk
+# scan_in reaches only the first SI of each chain and scan_out follows the last flop of its chain, so in the
+# functional mode both keep the stream budgets and stay timed.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_clock -max 400 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 445 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+
 # register interface on pclk
 set apb_clock [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]

@@ -8,8 +8,9 @@ export PLATFORM = asap7
 # synthesis
 export VERILOG_FILES ?= $(FHC_ROOT)/rtl/fhc_pkg.sv $(filter-out %/fhc_pkg.sv,$(sort $(wildcard $(FHC_ROOT)/rtl/*.sv)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(FHC_ROOT)/constraints/fhc_func.sdc
-export FHC_SDC = $(SDC_FILE)
+export SDC_FILE = $(FHC_ROOT)/constraints/fhc_flow.sdc
+export FHC_FLOW_SDC = $(SDC_FILE)
+export FHC_FUNC_SDC = $(FHC_ROOT)/constraints/fhc_func.sdc
 export ASAP7_USE_VT = RVT LVT
 # The platform's adder map builds ripple chains of half adders (a 32-bit counter took 1.1 ns); without it
 # Yosys maps carries as a parallel prefix and ABC optimizes them with the rest.
@@ -45,5 +46,20 @@ export PDN_TCL = $(FHC_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export POST_GLOBAL_PLACE_TCL = $(FHC_FLOW)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FHC_FLOW)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# LVT buffers from a root at the clk pin; the SRAM clock pins are hung on the register tree by the hooks, and
+# timing is repaired only after the SDC has been read again with the built tree.
+export PRE_CTS_TCL = $(FHC_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(FHC_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40
+export HOLD_SLACK_MARGIN = 10
+
+# GDS
+# The fakeram macros have abstracts only, so their cells stay empty in the merged GDS.
+export GDS_ALLOW_EMPTY = fakeram_.*

@@ -58,3 +58,10 @@ timing:
 	  openroad -no_init -no_splash -exit -threads $(FHC_THREADS) $(FHC_ROOT)/flow/placed_timing.tcl \
 	  > $(FHC_LOGS)/3_3_place_timing.log 2>&1 || { tail -20 $(FHC_LOGS)/3_3_place_timing.log; exit 1; }
 	@grep -E '^(wns|tns|worst slack|group)' $(FHC_LOGS)/3_3_place_timing.log
+
+# routed block and GDS
+FHC_GDS = $(FHC_RESULTS)/6_final.gds
+
+.PHONY: gds
+gds:
+	$(FHC_ORFS) $(FHC_GDS)

@@ -251,6 +251,118 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# scan chains
+# Sixteen chains run from scan_in[i] to scan_out[i], each flop's QN feeding the next SI through buffers at most,
+# chain 15 holds exactly the pclk flops, and no chain ends on a synchronizer's first stage.
+proc buffer_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set iterm [$driver findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$driver findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  if {$in_port eq "NULL" || [$in_port getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] is missing"
+    continue
+  }
+  set net [$in_port getNet]
+  set length 0
+  set last ""
+  set clocks {}
+  while {1} {
+    set loads [buffer_loads $net]
+    if {[llength $loads] != 1} {
+      fail "chain $chain breaks after $length flops: [llength $loads] scan loads"
+      break
+    }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends on $target"
+      }
+      break
+    }
+    incr length
+    set last $target
+    dict set clocks [clock_port [$target findITerm CLK]] 1
+    set net [[$target findITerm QN] getNet]
+    if {$length > $scan_flops} {
+      fail "chain $chain loops"
+      break
+    }
+  }
+  incr chained $length
+  set expected_clock [expr {$chain == 15 ? "pclk" : "clk"}]
+  puts "scan chain $chain: $length flops on [dict keys $clocks]"
+  if {[dict keys $clocks] ne $expected_clock} {
+    fail "chain $chain is clocked by [dict keys $clocks], not $expected_clock alone"
+  }
+  if {$last ne "" && [string match *first_stage* [$last getName]]} {
+    fail "chain $chain ends on synchronizer stage [$last getName]"
+  }
+}
+if {$chained != $scan_flops} {
+  fail "chains hold $chained flops of $scan_flops"
+}
+
 if {[llength $failures]} {
   foreach failure $failures {
     puts "FAIL: $failure"

@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
+# The last beat's tkeep is 2^n - 1 with n of at least 1, so bit 0 is high on every beat.
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tkeep[0]"]
+reason = "tkeep bit 0 is set on every beat of a frame, the last one included"
+
 # in scan shift the stream and register ports keep their functional budgets against the shift clocks
 [[timing.port]]
 name = "s_axis_*"
