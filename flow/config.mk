@@ -1,5 +1,6 @@
 FHC_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FHC_FLOW = $(FHC_ROOT)/flow
+export FHC_FLOW_DIR = $(FHC_FLOW)
 
 export DESIGN_NAME = fhc_top
 export DESIGN_NICKNAME = fhc
@@ -50,12 +51,13 @@ export POST_GLOBAL_PLACE_TCL = $(FHC_FLOW)/scan_stitch.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# LVT buffers from a root at the clk pin; the SRAM clock pins are hung on the register tree by the hooks, and
-# timing is repaired only after the SDC has been read again with the built tree.
+# LVT buffers from a root at the clk pin. The hooks clone the clock gates into leaf-sized copies and hang the SRAM
+# clock pins on the register tree, so the tree is built only on the two root nets and nothing below a gate is
+# buffered. Timing is repaired only after the SDC has been read again with the built tree.
 export PRE_CTS_TCL = $(FHC_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(FHC_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS = -clk_nets {clk pclk} -sink_clustering_enable -repair_clock_nets -balance_levels \
   -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40
 export HOLD_SLACK_MARGIN = 10

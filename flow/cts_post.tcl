@@ -90,3 +90,21 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# One run lost a clock gate's clock pin during the tree step or its repair, which left 258 flops unclocked, so
+# every clock pin that had a net before the tree must still have one.
+set unclocked {}
+foreach name $::fhc_clock_pins {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+    lappend unclocked $name
+  }
+}
+foreach entry $::fhc_sram_clocks {
+  if {[[lindex $entry 0] getNet] eq "NULL"} {
+    lappend unclocked [[[lindex $entry 0] getInst] getName]
+  }
+}
+if {[llength $unclocked]} {
+  error "clock tree: [llength $unclocked] clock pins lost their net: [lrange $unclocked 0 9]"
+}

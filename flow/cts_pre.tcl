@@ -15,3 +15,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 puts "clock tree: [llength $::fhc_sram_clocks] SRAM clock pins taken off the clock net"
+
+source $::env(FHC_FLOW_DIR)/clock_gates.tcl
+
+# clock pins before the tree, checked again after repair
+set ::fhc_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend ::fhc_clock_pins [$inst getName]
+  }
+}

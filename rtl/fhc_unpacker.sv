@@ -748,8 +748,11 @@ module fhc_unpacker
     assign held_value = start_next(decide[1].choice.take, decide[1].choice.load_value, start,
                                 first_sum, part_sum, next_sum, own_sum);
 
+    // The reset keeps an unknown offset out of the pop and ready logic in four-state simulation of the netlist.
     always_ff @(posedge clk) begin
-      if (engine_hold) begin
+      if (rst) begin
+        start <= '0;
+      end else if (engine_hold) begin
         start <= held_value;
       end else begin
         start <= free_value;
