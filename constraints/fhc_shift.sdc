@@ -22,12 +22,20 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# scan ports on clk
+# scan ports
+# Chains 0 to 14 shift on clk and chain 15 on pclk, so each port pair is timed against its own chain's clock.
 set core_clock [at_mean_arrival clk]
-set_input_delay {*}$core_clock -max 2000 [get_ports {scan_in[*]}]
-set_input_delay {*}$core_clock -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_clock -max 2000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+set apb_clock [at_mean_arrival pclk]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 2000 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 2000 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max 2000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_clock -max 2000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
 # stream interfaces on clk
 set stream_inputs [get_ports {s_axis_tdata[*] s_axis_tkeep[*] s_axis_tlast s_axis_tvalid m_axis_tready}]
@@ -38,7 +46,6 @@ set_output_delay {*}$core_clock -max 445 $stream_outputs
 set_output_delay {*}$core_clock -min 0 $stream_outputs
 
 # register interface on pclk
-set apb_clock [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_clock -max 4000 $apb_inputs

@@ -154,13 +154,13 @@ Ports
      - 16
      - ``clk``, ``pclk``
      -
-     - scan chain inputs, chain 15 on ``pclk``
+     - ``scan_in[i]`` feeds chain i, chain 15 on ``pclk``
    * - ``scan_out``
      - out
      - 16
      - ``clk``, ``pclk``
      -
-     - scan chain outputs, 0 until the chains are stitched
+     - ``scan_out[i]`` carries chain i, 0 in the RTL
 
 Every output is driven straight from a register. Every input goes to a
 register through at most two gate levels. The "In reset" column gives the
@@ -531,6 +531,13 @@ Test
 ----
 
 ``scan_en`` must be held low in functional mode. In shift mode both clocks
-run at 200 MHz and ``scan_en`` is high. Chains 0 to 14 are to be on ``clk``
-and chain 15 on ``pclk``. The chains are not stitched yet, so ``scan_in`` is
-not connected and ``scan_out`` is held at 0.
+run at 200 MHz and ``scan_en`` is high. The netlist holds sixteen chains,
+and chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold
+the core domain's flops on ``clk``, and chain 15 holds the APB domain's flops
+on ``pclk``. Data is inverted at every stage, so ``scan_out[i]`` gives
+``scan_in[i]`` of L shift cycles before, inverted when the chain length L is
+odd. The chain definitions (ports, clock, length and the flops in shift
+order) are handed over with the netlist in ``scan_chains.txt``, whose format
+is given in the Dunlin FHC Specification, section Chain file. In
+the RTL ``scan_in`` is left open and ``scan_out`` is held at 0, because the
+chains are stitched only after placement.

@@ -914,16 +914,86 @@ millivolts, well within the 21 mV.
 Clock tree
 ==========
 
-The ``clk`` pin is at the south-west corner. A buffered trunk on M6 and M7
-runs from the pin to the centre of the die, and the tree is built from
-there. The farthest sinks, the egress registers in the north-east corner,
-are about 420 um from the pin on the core of section Core size. Clock buffers and gates are LVT or SLVT. Each SRAM
-clock pin (25 fF, the load of about 50 flop clock pins) is a sink of the
-register tree on a leaf buffer of its own, so the macros arrive with the
-registers and not on a separate tree. ``pclk`` has its own small tree in
-the south-west corner.
+The ``clk`` pin is at the south-west corner. The farthest sinks, the egress
+registers in the north-east corner, are about 420 um from it on the core of
+section Core size. The tree is built by the flow's clock tree step
+(TritonCTS) on the two root nets ``clk`` and ``pclk``, after a hook has
+prepared the clock nets, and a second hook hangs the SRAM clock pins on it.
+Every clock buffer and clock gate is LVT. ``pclk`` gets its own small tree
+from the same step, rooted at its pin in the south-west corner.
 
-.. list-table:: Insertion delay at SS to the farthest sink (planned)
+Preparation
+-----------
+
+Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``) rather
+than at the platform's mean clock resistance. The seven SRAM clock pins are
+taken off the clock net before the tree is built. Left on it, they would be
+put on a macro tree of their own, clocked well ahead of the registers that
+feed them, and their 50 ps of input hold would then cost thousands of
+buffers.
+
+Every clock gate (196 in the current netlist) is split into copies that
+each drive at most 12 flops. The flops of a gate are divided at the median
+along the longer side of their bounding box until every group holds 12 or
+fewer. Each group gets an ``ICGx5`` LVT copy placed at its centre, which
+shares the original gate's ``CLK``, ``ENA`` and ``SE`` nets. Each copy then
+acts as a leaf buffer of the register tree, and the tree builder buffers
+nothing below a gate. A gate left whole in front of hundreds of flops would
+need a subtree of its own, which would put its clock pin two or three
+buffer levels ahead of its flops and take that time from its enable path.
+
+Tree
+----
+
+.. list-table:: Clock tree settings
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Value
+   * - root nets
+     - ``clk`` and ``pclk`` (``clock_tree_synthesis -clk_nets {clk pclk}``)
+   * - root buffer
+     - ``BUFx24_ASAP7_75t_L`` at the pin
+   * - tree buffers
+     - ``BUFx8_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``,
+       ``BUFx16f_ASAP7_75t_L``
+   * - sink clusters
+     - at most 24 sinks within 40 um
+   * - other options
+     - level balancing and clock net repair
+
+The tool buffers the long wire from the south-west pin to the centre of the
+tree, and that buffer chain is the trunk. The router chooses its layers
+among M4 to M7. This departs from the plan, which put the trunk on M6 and
+M7, because no layer constraint is applied to the trunk.
+
+After the tree
+--------------
+
+Each SRAM clock pin is connected to its own copy of the leaf buffer that
+clocks the nearest ungated flop, whose buffers reach the ``clk`` pin with
+no clock gate between. The copy is driven from that leaf buffer's input net
+and placed at the macro's clock pin, so the macro is clocked at the same
+depth of the tree as the flops beside it.
+
+The constraints are then read again with the tree built
+(``::clock_tree_built`` set), so the port budgets count from the measured
+mean clock arrival at the port registers. Setup and hold are repaired at SS
+and FF, with a hold margin of 10 ps. The delay cells ``HB1xp67`` to
+``HB4xp67``, which the platform bars, are freed for hold repair, because
+plain buffers would take several cells for each SRAM input. The stage fails
+if any clock pin that had a net before the tree has lost it.
+
+Budgets
+-------
+
+The tables below are the plan's budgets, at 0.585 ps a um of buffered wire,
+and the measured figures are in the run records in runs/. In the built tree
+a gate copy is itself the leaf of a gated branch, so on those branches the
+gate row takes the place of the leaf buffer.
+
+.. list-table:: Insertion delay at SS to the farthest sink (the plan's budget)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -936,7 +1006,7 @@ the south-west corner.
    * - centre to the farthest region, 210 um of buffered wire
      - 123
      - 246
-   * - clock gate (ICGx1, LVT)
+   * - clock gate (LVT)
      - 40
      - 286
    * - leaf buffer and leaf wire
@@ -946,10 +1016,10 @@ the south-west corner.
      - 14
      - 350
 
-The buffered wire is taken at 0.585 ps a um, as in the plan. The margin is
-smaller than the plan's 40 ps because the core is larger than planned.
+The margin is smaller than the plan's 40 ps because the core is larger than
+planned.
 
-.. list-table:: Skew budget (planned)
+.. list-table:: Skew budget (the plan's budget)
    :header-rows: 1
    :widths: 70 30
 
@@ -966,9 +1036,12 @@ smaller than the plan's 40 ps because the core is larger than planned.
    * - limit
      - 80
 
-Insertion delay from the pin is at most 350 ps at SS to every sink, SRAM
-pins included, and skew at most 80 ps. The project's own script measures
-both over every sink of the routed block. Clock-pin slew is at most 60 ps.
+Insertion delay from the ``clk`` pin must be at most 350 ps at SS to every
+sink, SRAM clock pins included, and skew at most 80 ps. Both are measured
+on the routed block (section Targets measured by the project). Clock-pin
+slew is at most 60 ps at the typical corner, as the sign-off command's clock
+check requires. The constraints set no slew limit of their own on clock
+paths, so no project check measures clock slew.
 
 Hold cells
 ----------
@@ -981,7 +1054,9 @@ skew between the register's leaf and the macro's. At about 13 ps a cell that
 is two to five HB1xp67 cells a pin, about 3,100 at a mean of four. With
 about 870 at the ingress inputs and a few at the APB inputs, about 4,000
 hold cells (235 um2) are planned. With about 1,000 clock and repair buffers
-they add about 5,000 cells to the synthesized count (planned).
+they add about 5,000 cells to the synthesized count (planned). The 50 ps of
+hold comes from the macros' typical-only model, so these counts are
+estimates.
 
 Scan and clock gating
 =====================
@@ -989,25 +1064,97 @@ Scan and clock gating
 Every flop is a scan flop (ASAP7 SDFH, which has only QN). Synthesis maps
 the flops to ``DFFHQN``, and after the floorplan the flow swaps each one for
 the ``SDFH`` of the same drive and threshold voltage, with its scan enable on
-``scan_en`` and its scan input tied low until the chains are stitched. The
-flow stops on any other sequential cell. Sixteen chains are to be stitched
-by location after placement (planned, not built yet). Fifteen share the core
-domain's flops equally, and the sixteenth holds the APB domain's flops, so
-that no chain mixes clocks. No chain ends on the first stage of a
-synchronizer. Shift runs at 200 MHz with ``scan_en`` high. The scan ports
-stand in the RTL, with ``scan_out`` driven low from registers until the
-chains are stitched.
+``scan_en`` and its scan input tied low. The flow stops on any other
+sequential cell.
 
 Register groups with a common enable (FIFO entries, lane stages, the packer
 window, counters and the table staging register) are clocked through
-``fhc_clock_gate``, an ICG whose test enable is ``scan_en``.
+``fhc_clock_gate``, an ICG whose test enable is ``scan_en``. Every copy made
+of a gate for the clock tree keeps the original's test enable.
+
+Chains
+------
+
+Sixteen chains are stitched by location after global placement, by the
+flow's post-placement hook (``flow/scan_stitch.tcl``). The clock pin of each
+scan flop is traced through clock gates and buffers to its clock port, and
+the flow stops on a flop clocked from anything but ``clk`` or ``pclk``.
+
+.. list-table:: Chains
+   :header-rows: 1
+   :widths: 14 10 22 54
+
+   * - Chains
+     - Clock
+     - Flops (current netlist)
+     - Order
+   * - 0 to 14
+     - ``clk``
+     - 17,586 in all, 1,172 or 1,173 a chain
+     - chain i takes stripe i, counted from the west. It runs up the west
+       half of its stripe and back down the east half.
+   * - 15
+     - ``pclk``
+     - 95
+     - nearest neighbour, starting from the south-west corner
+
+The ``clk`` flops are sorted by x and cut into 15 vertical stripes of equal
+count. Within a stripe, the flops west of its median x are ordered by
+rising y and the rest by falling y, so every chain starts and ends on the
+south side, near the scan ports. No chain mixes clocks.
+
+If a chain would end on the first stage of a synchronizer, its last two
+flops are swapped, so that the unsynchronized stage never drives a scan
+port.
+
+Each flop's ``SI`` is connected to the ``QN`` of the flop before it, and the
+first to ``scan_in[i]``. Each ``scan_in[i]`` and ``scan_out[i]`` gets a
+``BUFx2_ASAP7_75t_R`` placed next to its pin, so the port sees one cell and
+the chain end one load. The tie cells that held the scan inputs low are
+removed, and so are the tie cells on ``scan_out``. In the RTL ``scan_in`` is
+left open and ``scan_out`` is held at 0, and only the stitched netlist
+drives ``scan_out[i]`` from chain i.
+
+Shift
+-----
+
+Shift runs at 200 MHz on both clocks with ``scan_en`` high. A chain inverts
+at every stage, because SDFH has only QN. Counting shift cycles on the
+chain's clock, ``scan_out[i]`` in cycle t is ``scan_in[i]`` of cycle t - L,
+inverted when the chain length L is odd::
+
+   scan_out[i](t) = scan_in[i](t - L) xor (L mod 2)
+
+Chain file
+----------
+
+The flow writes the chain definitions to ``scan_chains.txt`` in its results
+directory, and the file is handed over with the netlist. Lines that start
+with ``#`` are comments. Each chain is given as a header line, then its
+flops by instance name in shift order (the flop fed by ``scan_in`` first),
+then a line holding ``end``::
+
+   chain <index> <scan-in port> <scan-out port> <clock port> <length>
+
+Constraints in the flow
+-----------------------
+
+The flow reads its own constraints (``constraints/fhc_flow.sdc``), which are
+the functional constraints with ``scan_en`` no longer held at 0 by case
+analysis and given a zero input delay on ``clk``. The placer's repair
+therefore buffers ``scan_en``, and the scan paths get hold repair. Sign-off
+times the ``func`` and ``shift`` modes from their own constraint files.
 
 Targets measured by the project
 ===============================
 
 The sign-off command judges timing, layout, the DRC and LVS decks and
-function. The project's own checks measure the rest. Those that need a
-clock tree, routing or stitched chains are not written yet.
+function. The project's own checks measure the rest. The floorplan and
+lane-count checks run in CI, and every other check runs in ``make signoff``
+(``flow/signoff.mk``) once the block is routed. Each of those is a make
+target that writes ``build/checks/<target>.log``, whose last line starts
+with PASS or FAIL, and a check that cannot measure fails. The measured
+figures are in the run records in runs/.
 
 .. list-table:: Project measurements
    :header-rows: 1
@@ -1017,7 +1164,7 @@ clock tree, routing or stitched chains are not written yet.
      - Limit
      - Check
    * - utilization, core shape, macro sides, channels, keep-outs, pin edges
-       and layers, supply layers
+       and layers, supply layers, scan chains
      - 46% within one point, 1.6 : 1
      - floorplan check (``scripts/check_floorplan.tcl``, run by ``make
        check-floorplan`` on the placed database)
@@ -1025,21 +1172,114 @@ clock tree, routing or stitched chains are not written yet.
      - 8 or 12
      - lane-count check (``tests/elaboration/check_lanes.sh``), which must
        elaborate at 8 and 12 and stop at 24, 16 and 6
-   * - clock insertion delay over every sink
-     - at most 350 ps at SS
-     - not written yet (no clock tree)
-   * - clock skew over every sink
+   * - clock insertion delay of ``clk`` over every sink
+     - at most 350 ps
+     - ``check-clock-tree-ss`` and ``check-clock-tree-ff``
+       (``scripts/clock_tree.tcl``)
+   * - clock skew of ``clk`` over every sink
      - at most 80 ps
-     - not written yet (no clock tree)
+     - ``check-clock-tree-ss`` and ``check-clock-tree-ff``
+   * - utilization and outline of the final database
+     - as the floorplan check, with the aspect ratio within 2%
+     - ``check-outline`` (``scripts/outline.tcl``)
    * - SLVT share
      - at most 25% of cells
-     - not written yet (the flow maps to RVT and LVT only so far)
+     - ``check-vt-share`` (``scripts/vt_share.tcl``)
    * - global route overflow in the network region
      - no GCell over capacity
-     - not written yet (no global route)
-   * - scan shift simulation
-     - every chain shifts a pattern through
-     - not written yet (chains not stitched)
-   * - four-state simulation
-     - no control output unknown after reset
-     - not written yet
+     - ``check-network-overflow`` (``scripts/network_overflow.tcl``)
+   * - scan shift through every chain
+     - every ``scan_out`` cycle as predicted
+     - ``check-scan-shift`` (``scripts/scan_shift.py``)
+   * - four-state simulation after reset
+     - no control output unknown
+     - ``check-reset-x`` and ``check-reset-x-synth``
+       (``scripts/reset_x.py``)
+
+Floorplan check
+---------------
+
+The floorplan check reads the placed database and the flow's settings. It
+also traces the sixteen chains from ``scan_in[i]`` through buffers to
+``scan_out[i]`` and fails on a missing chain, a chain that breaks or
+loops, a chain on more than one clock or on the wrong one (chain 15 on
+``pclk`` alone), a chain that ends on a synchronizer's first stage, or a
+scan flop on no chain.
+
+Clock insertion and skew
+------------------------
+
+The script reads the final database, its SPEF and the functional
+constraints, at one corner a session (SS for ``check-clock-tree-ss`` and FF
+for ``check-clock-tree-ff``). It walks each tree from its port through
+buffers, inverters and clock gates, and every other load must be a register
+or macro clock pin. The insertion delay of a sink is the propagated arrival
+of the rising clock edge at it, with the derates of the constraints. The
+insertion is the latest late arrival over the sinks. The skew is the larger
+of the spread of the late arrivals and the spread of the early arrivals.
+Both limits apply to ``clk``, which must reach all seven macro clock pins.
+``pclk`` is printed only. The check also fails when a net of the tree has
+no parasitics in the SPEF.
+
+Outline and threshold voltage share
+-----------------------------------
+
+The outline check counts standard cells, taps, tie cells and macros over
+the core area, and leaves out fillers and decaps (LEF class CORE SPACER).
+The aspect ratio is the core's width over its height. The threshold voltage
+check counts standard cells by instance and by the suffix of their cell
+name, and leaves out taps, fillers, decaps and macros. Both read the final
+database.
+
+Network overflow
+----------------
+
+The check reads the capacity and usage of every GCell on every routing
+layer, as global routing stores them in ``5_1_grt.odb``, and fails on any
+GCell over capacity that overlaps the network region. The region is the
+plan's two boxes, scaled by the actual core's width over 232 um and its
+height over 145 um.
+
+.. list-table:: Network region on the planned 232 x 145 um core
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Box
+     - x from the west core edge
+     - y from the south core edge
+   * - north
+     - 75 to 175 um
+     - 84 to 145 um
+   * - south
+     - 75 to 122 um
+     - 0 to 84 um
+
+Scan shift
+----------
+
+The check first holds the chain file against the final netlist. There must
+be 16 chains, and every SDFH must be on exactly one. Each flop's ``SI`` must
+come from the ``QN`` before it (or from ``scan_in[i]``) through buffers
+only, and ``scan_out[i]`` from the last ``QN``. Every clock must trace to
+``clk`` or ``pclk`` as the file declares, the ``SE`` of every flop and clock
+gate must come from ``scan_en``, and no chain may end on a synchronizer's
+first stage.
+
+It then simulates the netlist in Verilator with ``scan_en`` high and both
+clocks at 200 MHz. The scan flop, the plain flop and the clock gate are
+replaced by always-block models of their own, because Verilator lets the
+kit's flop primitives take the new value of the flop before them at the
+same edge. A pseudo-random pattern is shifted into every chain for the
+length of the longest chain plus 128 cycles, and every ``scan_out`` is
+compared in every cycle with the rule of section Shift.
+
+Reset simulation
+----------------
+
+Icarus simulates the final netlist (``check-reset-x``) and the synthesized
+netlist (``check-reset-x-synth``) in four states. Both resets are held for
+the minimum length (320 ns) and released together. ``s_axis_tready``,
+``m_axis_tvalid``, ``apb_pready`` and ``apb_pslverr`` must hold their reset
+values during the reset, once it has reached them, and must never be
+unknown or floating after it. ``s_axis_tready`` must rise, and an APB read
+of the ID register must then return 0x46484308 without an error.
