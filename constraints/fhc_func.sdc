@@ -31,18 +31,23 @@ set_input_delay {*}$core_clock -min 0 $stream_inputs
 set_output_delay {*}$core_clock -max 445 $stream_outputs
 set_output_delay {*}$core_clock -min 0 $stream_outputs
 
-# scan ports on clk
+# scan ports
 # scan_in reaches only the first SI of each chain and scan_out follows the last flop of its chain, so in the
-# functional mode both keep the stream budgets and stay timed.
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_clock -max 400 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 445 $scan_outputs
-set_output_delay {*}$core_clock -min 0 $scan_outputs
+# functional mode both keep the stream budgets and stay timed. Chain 15 holds the pclk flops, so its two ports
+# are timed against pclk.
+set apb_clock [at_mean_arrival pclk]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_input_delay {*}$core_clock -max 400 $core_scan_inputs
+set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_output_delay {*}$core_clock -max 445 $core_scan_outputs
+set_output_delay {*}$core_clock -min 0 $core_scan_outputs
+set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
 # register interface on pclk
-set apb_clock [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_input_delay {*}$apb_clock -max 4000 $apb_inputs
