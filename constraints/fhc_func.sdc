@@ -42,9 +42,9 @@ set_input_delay {*}$core_clock -max 400 $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
 set_output_delay {*}$core_clock -max 445 $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
-set_input_delay {*}$apb_clock -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$apb_clock -max 400 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$apb_clock -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$apb_clock -max 445 [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[15]}]
 
 # register interface on pclk

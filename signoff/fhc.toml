@@ -38,6 +38,15 @@ what = "constant_output"
 names = ["m_axis_tkeep[0]"]
 reason = "tkeep bit 0 is set on every beat of a frame, the last one included"
 
+# in the functional mode the scan ports keep the stream budgets against their chain's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 # in scan shift the stream and register ports keep their functional budgets against the shift clocks
 [[timing.port]]
 name = "s_axis_*"
