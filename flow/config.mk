@@ -62,6 +62,9 @@ export CTS_ARGS = -clk_nets {clk pclk} -sink_clustering_enable -repair_clock_net
   -sink_clustering_size 24 -sink_clustering_max_diameter 40
 export HOLD_SLACK_MARGIN = 10
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FHC_FLOW)/global_route_pre.tcl
+
 # GDS
 # The fakeram macros have abstracts only, so their cells stay empty in the merged GDS.
 export GDS_ALLOW_EMPTY = fakeram_.*

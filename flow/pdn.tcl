@@ -11,7 +11,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 # Cuts up to M9 are spaced at the V8 pitch, because pdngen's own arrays break the V6 spacing rule.
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# Each stack is held to two cuts across. A stack as wide as the strap took the vertical tracks of M3, M5 and
+# M7 under 1.5 um of every 4 um, at every rail, and detailed routing ended its first pass with 108,000 markers.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
 
 # horizontal straps
 # M8 lies in a grid of its own, because pdngen takes the rails as unconnected when the first strap layer above them has no via to M2.
