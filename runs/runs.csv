@@ -1,4 +1,4 @@
-run,lanes,stage reached,synthesized cells,placed cells,taps,cell area um2,utilization %,WNS ps,TNS ns,hold ps (SS ideal clocks),overflow,DRC,record
+run,lanes,stage reached,synthesized cells,placed cells,taps,cell area um2,utilization %,WNS ps,TNS ns,hold ps (SS; ideal clocks before the tree),overflow,DRC,record
 trial-synth-12,12,synthesis,83010,,,10799,,,,,,,runs/first_synthesis.rst
 trial-synth-8,8,synthesis,76543,,,10053,,,,,,,runs/first_synthesis.rst
 trial-place-8,8,global placement,76543,,,,,-608.6,-101.8,not run,no global route,not run,runs/first_placement.rst
@@ -7,3 +7,6 @@ place-ingress,8,global placement,78774,76756,5945,12132,46,-73.4,-1.09,not run,n
 place-fanout,8,global placement,76503,74639,5967,12281,45.6,-34.3,-1.06,20.6,no global route,not run,runs/placement_closure.rst
 place-final,8,global placement,77061,74108,5959,12227,45.5,-0.8,-0.0008,20.7,no global route,not run,runs/placement_closure.rst
 cts-stock,8,global route (stopped),77061,,,,,,,not judged,no figure (GRT-0229),not run,runs/clock_tree_trial.rst
+full-1,8,detailed route (stopped),77054,84596,5967,,,-98.0,-0.498,1.5,0,not counted (stopped),runs/full_pass.rst
+cts-gates,8,clock tree (trial on full-1 placement),77054,,,,,-35.0,-0.073,2.0,,,runs/full_pass.rst
+full-2,8,detailed route (stopped in pass 2),77670,81335,5967,13561,48.0,-81.4,-3.039,3.8,0,107980 markers after pass 1,runs/full_pass.rst
