@@ -22,7 +22,7 @@ flops, 17,586 on ``clk`` and 95 on ``pclk``, and stitched fifteen chains of
     scan chain 15: 95 flops on pclk
 
 The floorplan check now traces the chains in the placed database. It was
-seen to fail on the unstitched placement of the last session ("chain 14
+seen to fail on the unstitched placement of run place-final ("chain 14
 breaks after 0 flops: 0 scan loads", 33 faults) and on a copy whose chain 15
 ends on ``u_apb_reset_sync.first_stage`` ("chain 15 ends on synchronizer
 stage"), and passes on full-1 and full-2.
@@ -132,8 +132,42 @@ Under every strap the vertical tracks of M3, M5 and M7 are cut every 0.54 um,
 so 3.2 um of every 8 um carry no vertical wire, which the congestion map shows
 as stripes. ``flow/pdn.tcl`` now holds each stack to two cuts across (0.14 to
 0.17 um), and ``flow/global_route_pre.tcl`` keeps half of M2 and 40% of M3
-free for pin access. Run full-3 takes both from the floorplan to global route
-on the same netlist (the synthesized netlist is byte-identical to full-2's).
+free for pin access. Run full-3 took both from the floorplan to global route
+on the same netlist (the synthesized netlist is byte-identical to full-2's):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - full-2
+     - full-3
+   * - routing resources (GCell tracks, M2 to M7)
+     - 4,908,191
+     - 5,358,017
+   * - usage
+     - 24.21%
+     - 20.78%
+   * - overflow
+     - 0
+     - 0
+   * - setup WNS after the tree, ps
+     - -75.5
+     - -26.8
+   * - setup WNS after repair at global route, ps
+     - -81.4 (gate copy enables)
+     - -46.4 (one endpoint, ``scan_out[14]``)
+   * - hold buffers, tree and global route
+     - 3,655 and 93
+     - 3,604 and 807
+   * - utilization
+     - 48.00%
+     - 47.98%
+
+The vertical panel of ``runs/images/congestion_full3.png`` has lost the
+stripes. full-3's one failing endpoint is the functional budget of a scan
+output: chain 14 ends in the south-east, and its port lies in the south-west
+corner, 250 um away, under the stream's 445 ps output delay. full-3 was not
+routed in detail.
 
 Sign-off
 --------
@@ -218,7 +252,7 @@ file with two flops swapped and on the netlist of full-1 after its tree (258
 unclocked flops, 453 wrong cycles), and ``tests/scan/run.sh`` on seven broken
 synthetic cases; the reset check on the synthesized netlist without the offset
 reset (``s_axis_tready`` unknown from 550.6 ns); the clock tree check on the
-stock tree of the last session (insertion 798.1 ps); the outline check at
+stock tree of run cts-stock (insertion 798.1 ps); the outline check at
 47.85% and at a ratio of 1.0005; the Vt check on a copy with 30% SLVT; and the
 overflow check on a trial route with one GCell over capacity in the region.
 
@@ -237,3 +271,8 @@ What failed or went unchecked
   M7 as planned.
 - full-1 lost a clock gate's clock pin in its tree step; the cause in the tool
   was not found, and the stage now checks every clock pin.
+- The narrow via stacks of full-3 are judged at global route only; neither
+  detailed routing nor the static drop has been run on them.
+- The functional budgets of the scan ports are the stream's, which the
+  south-west scan ports cannot meet from the east chains (``scan_out[14]``,
+  -46.4 ps in full-3).

@@ -20,7 +20,9 @@ The design is **not signed off**, and no GDS has been built yet. The flow stitch
 placement, builds the clock tree with the clock gates cloned into leaves and the SRAM clock pins on the
 register tree, and routes globally with no overflow. Detailed routing of the last run (full-2) was stopped
 in its second pass with about 68,000 markers left, so the whole sign-off run has not been made; what was checked on the post-tree and
-global-route databases is in `runs/full_pass.rst`, and every open item stands in `signoff/pending`.
+global-route databases is in `runs/full_pass.rst`, and every open item stands in `signoff/pending`. The
+supply via stacks, which took the vertical tracks under every M9 strap, are now two cuts wide; run full-3
+checked that change at global route only.
 
 The RTL is frozen at commit 85f0661 (`rtl/` has not changed since). From here on an RTL change needs a reason
 from a report, a review or a failing test, written in its commit.
