@@ -655,8 +655,9 @@ Stage budget
 
 At about 47 ps for an RVT gate with its wire at SS, 665 ps hold 14 levels.
 Stages are planned at 14 RVT levels, and SLVT cells (at most 25% of all
-cells) are kept for repair. The flow maps and repairs with RVT and LVT cells only so far, and SLVT serves only
-the ``clk`` tree (section Clock tree). The lane's round, shift and saturate is 16
+cells) are kept for repair. The flow maps and repairs with RVT and LVT cells only, and SLVT serves
+the ``clk`` tree (section Clock tree) and the setup swaps of the ECO after routing (section ECO after
+routing). The lane's round, shift and saturate is 16
 levels, so it takes two stages. Skew between neighbouring registers on one
 leaf is small and is not budgeted apart. At placement the trial target is a
 worst slack no worse than -45 ps at SS, read from the placed database with
@@ -927,7 +928,7 @@ that every sink sees the same number of cell stages. The tool's tree
 builder (TritonCTS) then builds only the small ``pclk`` tree, rooted at its
 pin in the south-west corner. Every ``clk`` tree cell is SLVT, and the
 ``pclk`` tree is LVT. Synthesis and timing repair may not use SLVT cells, so
-they stay on the clock paths.
+before the ECO after routing they stay on the clock paths.
 
 Clock gate copies
 -----------------
@@ -1084,6 +1085,33 @@ hold cells (235 um2) are planned. With about 1,000 clock and repair buffers
 they add about 5,000 cells to the synthesized count (planned). The 50 ps of
 hold comes from the macros' typical-only model, so these counts are
 estimates.
+
+ECO after routing
+-----------------
+
+The last setup and hold misses are repaired on the routed database, ahead
+of fill, by the flow's ECO stage (``flow/eco.tcl``, sourced before filler
+placement). It extracts the routed wires with the platform's OpenRCX rules
+and via resistances, and reads the result for SS and FF each:
+
+1. Setup at SS: every cell on a path within 5 ps of failing, the endpoint's
+   cell and clock gates aside, takes its SLVT twin. The twin has the same
+   footprint and pins, so no wire changes. Up to six passes run. A swapped
+   cell on a path within 5 ps of failing hold at FF is swapped back.
+2. Hold at FF: each endpoint within 5 ps of failing gets a delay cell
+   (``HB1xp67`` to ``HB4xp67``, the smallest that clears the margin without
+   taking its setup slack under 5 ps) in front of its pin. A delay cell
+   unloads the net that it leaves, whose other pins then switch earlier, so
+   up to four passes run.
+3. The delay cells are legalized with every other cell locked, the wires of
+   their nets are destroyed, and those nets are routed again by incremental
+   global and detailed routing. The stage fails if any net is left unrouted.
+
+``repair_timing`` is not used on the routed database: there it builds its
+parasitics from the global routes, and it stopped with RSZ-0074 in a trial.
+Setup misses left after the swaps are reported in the stage's report and
+not repaired further. The stage writes ``5_3_eco.rpt`` with the slack after
+each step and every swap and delay cell.
 
 Scan and clock gating
 =====================

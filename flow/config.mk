@@ -69,6 +69,9 @@ export HOLD_SLACK_MARGIN = 10
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FHC_FLOW)/global_route_pre.tcl
 
+# ECO on the routed database, ahead of fill: SLVT swaps for setup and delay cells for hold, on extracted parasitics
+export PRE_FILLCELL_TCL = $(FHC_FLOW)/eco.tcl
+
 # GDS
 # The fakeram macros have abstracts only, so their cells stay empty in the merged GDS.
 export GDS_ALLOW_EMPTY = fakeram_.*

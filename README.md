@@ -94,7 +94,7 @@ committed files.
 | `tb/`, `tests/cases/` | the testbench and its generated vectors (generator `tests/cases/generate.py`) |
 | `model/` | reference model and its unit tests |
 | `constraints/` | `fhc_func.sdc` and `fhc_shift.sdc` for sign-off, `fhc_flow.sdc` for the flow |
-| `flow/`, `scripts/` | ORFS configuration, the project's hooks (scan swap and stitching, macros, pins, grid, clock gates and clock tree), the floorplan check and the project's sign-off checks |
+| `flow/`, `scripts/` | ORFS configuration, the project's hooks (scan swap and stitching, macros, pins, grid, clock gates, clock tree and the ECO after routing), the floorplan check and the project's sign-off checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, design review |
