@@ -1092,20 +1092,40 @@ ECO after routing
 The last setup and hold misses are repaired on the routed database, ahead
 of fill, by the flow's ECO stage (``flow/eco.tcl``, sourced before filler
 placement). It extracts the routed wires with the platform's OpenRCX rules
-and via resistances, and reads the result for SS and FF each:
+and via resistances, and reads the result for SS and FF each. On full-4's
+routed database this read setup -28.3 ps and hold -6.1 ps, as its sign-off
+did (-28.3 and -6.0 ps).
 
-1. Setup at SS: every cell on a path within 5 ps of failing, the endpoint's
+The extraction runs in a session of its own (``flow/eco_extract.tcl``),
+because OpenRCX reorders every wire of the database that it extracts into
+connected paths, and the reordered wires lose the router's patch rectangles.
+Run full-9 extracted in the ECO session and wrote that database back: its GDS
+had 29,395 stacked V1 and V2 vias without their M2 patches (38,010
+V1.M2.EN.2 markers and new M2, M3 and V1 spacing markers in the sign-off
+deck's windows), and 14 wire ends that the GDS drew 6 nm shorter than the
+database.
+
+1. Slew: the driver of each net with a pin over its slew limit takes its
+   SLVT twin. Extracted wires are larger than the global route's estimate,
+   so a few long nets that repair left just under the limit come out over
+   it (run full-9: one net of 42 pins, 15 of them at up to 334.8 ps against
+   320 ps at SS).
+2. Setup at SS: every cell on a path within 5 ps of failing, the endpoint's
    cell and clock gates aside, takes its SLVT twin. The twin has the same
    footprint and pins, so no wire changes. Up to six passes run. A swapped
    cell on a path within 5 ps of failing hold at FF is swapped back.
-2. Hold at FF: each endpoint within 5 ps of failing gets a delay cell
+3. Hold at FF, where an endpoint fails: each endpoint within 5 ps of failing
+   gets a delay cell
    (``HB1xp67`` to ``HB4xp67``, the smallest that clears the margin without
    taking its setup slack under 5 ps) in front of its pin. A delay cell
    unloads the net that it leaves, whose other pins then switch earlier, so
    up to four passes run.
-3. The delay cells are legalized with every other cell locked, the wires of
+   The delay cells are legalized with every other cell locked, the wires of
    their nets are destroyed, and those nets are routed again by incremental
    global and detailed routing. The stage fails if any net is left unrouted.
+   That route takes about as long as a first pass of detailed routing (a trial
+   on full-4's database reached 10% of it in 5.5 minutes at 4 threads and
+   26 GB), so delay cells go in only where hold fails.
 
 ``repair_timing`` is not used on the routed database: there it builds its
 parasitics from the global routes, and it stopped with RSZ-0074 in a trial.

@@ -1,13 +1,15 @@
 # ECO on the routed database, ahead of fill (PRE_FILLCELL_TCL): the last setup and hold misses after detailed
 # routing are repaired here, on parasitics extracted from the routed wires.
 #
-# 1. Extraction with the platform's OpenRCX rules and via resistances, one SPEF read for each corner.
+# 1. Extraction with the platform's OpenRCX rules and via resistances, in a session of its own
+#    (flow/eco_extract.tcl), and the SPEF read for each corner.
 # 2. Setup at the slow corner: the cells of every failing path take their SLVT twin, which has the same
 #    footprint and pins, so no wire changes. A swap that leaves a hold miss at the fast corner is taken back.
 # 3. Hold at the fast corner, where an endpoint fails: a delay cell in front of each endpoint within the margin,
 #    legalized with every other cell locked, and its two nets routed again by incremental global and detailed
 #    routing. Skipped when no endpoint fails hold after step 2. repair_timing is not used here: on the routed
 #    database it builds its parasitics from the global routes, and it stopped with RSZ-0074 in a trial.
+# 4. Slew: before step 2, the driver of each net with a pin over its slew limit takes its SLVT twin.
 #
 # The hook is sourced inside a procedure, so the state it shares lives in ::fhc_eco.
 
@@ -32,21 +34,14 @@ proc ::fhc_eco::worst {min_max} {
   return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
 }
 
-proc ::fhc_eco::extract {} {
+# The database is extracted in a session of its own (flow/eco_extract.tcl), since OpenRCX reorders the wires
+# of the database that it extracts.
+proc ::fhc_eco::extract {odb} {
   variable spef
-  # The platform gives via resistance in kohm for the estimates; OpenRCX reads it from the technology in ohm.
-  set tech [ord::get_db_tech]
-  foreach {via kohm} {V1 1.72e-2 V2 1.72e-2 V3 1.72e-2 V4 1.18e-2 V5 1.18e-2 V6 8.20e-3 V7 8.20e-3
-                      V8 6.30e-3 V9 6.30e-3} {
-    [$tech findLayer $via] setResistance [expr {$kohm * 1000.0}]
-  }
-  variable corner_defined
-  if {![info exists corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set ::env(FHC_ECO_ODB) $odb
+  set ::env(FHC_ECO_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $::env(FHC_FLOW_DIR)/eco_extract.tcl \
+    >& [file join $::env(LOG_DIR) 5_3_eco_extract.log]
   foreach corner {ss ff} {
     read_spef -corner $corner $spef
   }
@@ -118,6 +113,51 @@ proc ::fhc_eco::setup_swaps {} {
       incr count
     }
     log "setup pass $pass: $npaths endpoints within the margin, $count cells to SLVT"
+    if {$count == 0} {
+      break
+    }
+  }
+  return $swapped
+}
+
+# The driver of every net with a pin over its slew limit takes its SLVT twin. Parasitics extracted from the
+# routed wires are larger than the global route's estimate, so a few long nets that repair left just under the
+# limit come out over it.
+proc ::fhc_eco::slew_swaps {} {
+  variable block
+  set swapped [dict create]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set text [with_output_to_variable report {report_check_types -max_slew -violators -digits 3}]
+    set drivers [dict create]
+    set over 0
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      incr over
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports -quiet $name]
+      }
+      if {$pin eq ""} {
+        error "ECO: pin $name of the slew report not found"
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        dict set drivers [[sta::sta_to_db_inst [$driver instance]] getName] 1
+      }
+    }
+    set count 0
+    foreach name [dict keys $drivers] {
+      set inst [$block findInst $name]
+      set twin [twin [$inst getMaster]]
+      if {$twin eq "" || [dict exists $swapped $name]} {
+        continue
+      }
+      dict set swapped $name [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster $twin]
+      incr count
+    }
+    log "slew pass $pass: $over pins over their limit, [dict size $drivers] drivers, $count to SLVT"
     if {$count == 0} {
       break
     }
@@ -273,13 +313,18 @@ proc ::fhc_eco::run {} {
   set out [open $report w]
   log "ECO on the routed database: setup margin $setup_margin ps at the slow corner, hold margin $hold_margin ps"
   set_propagated_clock [all_clocks]
-  extract
+  extract [file join $::env(RESULTS_DIR) 5_2_route.odb]
   summary "routed"
 
+  set slew_swapped [slew_swaps]
+  summary "after the slew swaps"
   set swapped [setup_swaps]
   summary "after the SLVT swaps"
   set swapped [hold_undo $swapped]
   lassign [summary "after the hold undo"] setup hold
+  set text [with_output_to_variable report {report_check_types -max_slew -violators -digits 3}]
+  log "slew: [regexp -all {VIOLATED} $report] pins over their limit after the swaps"
+  set swapped [dict merge $slew_swapped $swapped]
   log "[dict size $swapped] cells swapped to SLVT in all"
   foreach name [lsort [dict keys $swapped]] {
     puts $out "  swap $name [dict get $swapped $name] -> [[[$::fhc_eco::block findInst $name] getMaster] getName]"
@@ -298,7 +343,9 @@ proc ::fhc_eco::run {} {
   }
   if {[llength $added]} {
     route_new $added
-    extract
+    set routed [file join $::env(RESULTS_DIR) 5_2_route_eco_routed.odb]
+    orfs_write_db $routed
+    extract $routed
     summary "after the incremental route"
   } else {
     log "no routing change"
