@@ -16,3 +16,5 @@ full-5,8,clock tree (stopped in repair),77591,,,,,-224.4,-19.7,,,not routed,runs
 full-6,8,global route,77591,82418,6149,,45.86,-0.001,0.0,-55.0,0,not routed,runs/signoff_pass.rst
 full-7,8,global route,77591,80463,6149,,45.56,0.094,0.0,10.0,0,not routed,runs/signoff_pass.rst
 full-8,8,global route (from full-5 placement),77591,,,,,0.185,0.0,10.0,0,not routed,runs/signoff_pass.rst
+full-9,8,GDS and whole sign-off run,77591,79221,6149,13274,45.60,5.6 (sign-off SS),0.0,0.6 (sign-off FF),0,0 router markers; sign-off 32965 deck markers from the ECO's reordered wires,runs/signoff_second.rst
+full-10,8,GDS and whole sign-off run (full-9's routed database; SIGNOFF PASS),77591,79221,6149,13274,45.60,5.6 (sign-off SS),0.0,0.6 (sign-off FF),0,0 router markers; 0 judged deck markers,runs/signoff_second.rst

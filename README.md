@@ -12,26 +12,28 @@ The function and the physical plan are given in the Dunlin FHC Specification, th
 outcome of every collision between requests in the Dunlin FHC Interface document, and the review of the plan
 in the Dunlin FHC Design Review, all in `doc/`. The bit-exact reference model is in `model/`.
 
-![routed layout of run full-4](runs/images/final_full4.png)
+![routed layout of run full-10](runs/images/final_full10.png)
 
 ## Status
 
-The design is **not signed off**. Run full-4 went to GDS and through the whole `signoff run signoff/fhc.toml`
-in both modes (`make signoff`, commit 8314c2e), and its figures are in `runs/signoff.csv`. The verdict was
-SIGNOFF FAIL. Setup missed by 28.3 ps at SS and hold by 6.0 ps at FF, clock skew and slew at port registers
-and clock pins were over their limits, and the GDS had a VDD to VSS short and DRC markers in the M8 mesh and
-the SRAM via stacks. The rtl check failed because synthesis recoded and renamed registers. Every miss stands in
-`signoff/pending`, and the run record is `runs/signoff_pass.rst`.
+The signoff command passes the block: run full-10 ended `signoff run signoff/fhc.toml` in both modes with
+**SIGNOFF PASS** (28 checks passed, 6 not applicable), and its figures are in `runs/signoff.csv`. One target of
+the requirements that the command does not judge is missed: clock insertion and skew at SS, measured by the
+project's `check-clock-tree-ss` (353.5 ps against 350 ps, 89.7 ps against 80 ps), so `make signoff` itself
+fails on that check. It stands in `signoff/pending`. The run record is `runs/signoff_second.rst`.
 
-Main has changed since full-4 in what those failures called for. Synthesis keeps register names and encodings
-(the rtl check passes on the post-tree database of run full-6), the grid has no M8 mesh, and the SRAM via stacks
-are two cuts wide (both checked on a rebuilt floorplan only).
+full-10 is not a build from one commit. Its routed database is that of run full-9, which `make signoff` built
+from a clean clone of 450a132 through detailed routing; the clone was then brought to 4df6122 (the ECO stage
+extracting in a session of its own and mending slew) and 4bd9759 (the pending list), and `make signoff` rebuilt
+the ECO, fill, final report and GDS and ran the command and the project's checks. No input of a stage up to
+detailed routing changed between 450a132 and 4df6122, so a clean build of 4df6122 runs the same stages, but
+that build has not been run. full-9's own sign-off (the first ECO, which wrote back the extractor's reordered
+wires) failed routing, drc, lvs and electrical; the record says why.
 
-The clk tree is now built by the flow's own script with SLVT cells and equal stages to every sink. On run
-full-8, from full-5's placement, it met setup and hold at global route and read 302.1 to 361.8 ps of insertion
-and 59.7 ps of skew at SS with global-route parasitics (insertion still 11.8 ps over). None of these changes has
-been routed yet. Run full-6 (the new synthesis with the tool's tree) missed hold by 55 ps at global route, which
-full-7 and full-8 did not.
+The first whole sign-off run was run full-4 (`runs/signoff_pass.rst`), which failed on timing, the M8 mesh,
+register renaming in synthesis and the clock tree builder's skew and slew. Main has since kept register names
+in synthesis, dropped the M8 mesh, built the `clk` tree by its own script and added the ECO stage on the
+routed database (section ECO after routing of the specification).
 
 The RTL was frozen at commit 85f0661. One change followed, with its reason in its commit (36bee51): the
 unpacker's item 0 takes three constant bits of item 1 as constants, so that the netlist's registers match
@@ -40,24 +42,24 @@ test, written in its commit.
 
 | Target (requirements) | Measured | Run |
 |---|---|---|
-| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 | full-4 sign-off (bench) |
+| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 | full-10 sign-off (bench) |
 | Lanes (8 or 12) | 8; elaboration stops on any other count | `tests/elaboration/check_lanes.sh` |
-| About 50,000 placed cells | 80,127 cells and 6,149 taps after routing (77,670 synthesized), about 1.6 times the plan, see runs/first_synthesis.rst | full-4 |
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps uncertainty | setup -28.3 ps at SS, extracted (48 endpoints, -0.378 ns); +192.5 ps at TT, +248.6 ps at FF (missed) | full-4 sign-off |
-| Hold at SS and FF | +19.4 ps at SS, -6.0 ps at FF on 2 scan shift endpoints (missed) | full-4 sign-off |
-| Offset loops meet setup with no exception | no exception on them; the worst setup path runs from an ingress offset copy into the unpacker | full-4 sign-off |
-| APB clock 100 MHz, asynchronous | crossings check passes | full-4 sign-off |
-| Scan shift at 200 MHz, full scan, 16 chains, clock gating | shift mode meets setup (+748.7 ps) and misses hold by 6.0 ps at FF; 17,681 scan flops on 16 chains, shifted through on the final netlist | full-4 sign-off, `check-scan-shift` |
-| Insertion delay 350 ps, skew 80 ps | up to 425.8 ps and 116.3 ps at SS, skew 95.1 ps at FF, extracted (missed) | full-4 `check-clock-tree-ss/ff` |
-| Clock pin slew 60 ps (sign-off, typical) and port register skew | 79.5 ps on 21 pins; port skew 49.1 ps against 44.4 ps on one register (missed) | full-4 sign-off |
-| SLVT at most 25% of cells | 0% | full-4 `check-vt-share` |
-| Utilization 46% on a 1.6 : 1 rectangle | 45.63%, 272.59 x 170.37 um (1.6000 : 1) | full-4 `check-outline` |
+| About 50,000 placed cells | 79,221 cells, 6,149 taps and 7 SRAMs after routing (77,591 synthesized), about 1.6 times the plan, see runs/first_synthesis.rst | full-10 sign-off (placement) |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps uncertainty | setup +5.6 ps at SS, extracted, after 374 SLVT swaps in the ECO; +181.0 ps at TT, +255.8 ps at FF | full-10 sign-off |
+| Hold at SS and FF | +21.7 ps at SS, +0.6 ps at FF (an SRAM address) | full-10 sign-off |
+| Offset loops meet setup with no exception | no exception on them; the worst setup path runs from an ingress offset copy into the unpacker (+5.6 ps) | full-10 sign-off |
+| APB clock 100 MHz, asynchronous | crossings check passes | full-10 sign-off |
+| Scan shift at 200 MHz, full scan, 16 chains, clock gating | shift mode meets setup (+754.5 ps) and hold (+0.6 ps at FF); 17,589 scan flops on 16 chains, shifted through on the final netlist | full-10 sign-off, `check-scan-shift` |
+| Insertion delay 350 ps, skew 80 ps | 263.7 to 353.5 ps and 89.7 ps of skew at SS (missed); up to 264.0 ps and 79.9 ps at FF, extracted | full-10 `check-clock-tree-ss/ff` |
+| Clock pin slew 60 ps (sign-off, typical) and port register skew | 30.6 ps at TT; port skew 36.0 ps against 44.4 ps | full-10 sign-off |
+| SLVT at most 25% of cells | 3.95% (clock tree and ECO swaps) | full-10 `check-vt-share` |
+| Utilization 46% on a 1.6 : 1 rectangle | 45.60%, 272.59 x 170.37 um (1.6000 : 1) | full-10 `check-outline` |
 | Pins by edge, macros paired on 14 um channels, signals M2 to M7, power M8 and M9 | as planned, with no strap on M8 since full-4 | `make check-floorplan` |
-| No GCell over capacity in the network region | none, and none in the die | full-4 `check-network-overflow` |
-| Routing clean, DRC, LVS | routed with no marker; one VDD to VSS short (routing and lvs), 4,211 DRC markers of five rules (missed) | full-4 sign-off |
-| Static IR drop within 3% per rail | 2.02% (14.17 mV), fed over the M9 pins | full-4 sign-off |
-| Mutants: 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 caught; survivors 90 and 107 are listed in `runs/signoff_pass.rst` | `make function` on c39a084 |
-| Coverage 90% of lines and branches | 98.4% of lines, 97.0% of branches | `make function` on c39a084 |
+| No GCell over capacity in the network region | none, and none in the die | full-10 `check-network-overflow` |
+| Routing clean, DRC, LVS | no open, short or rule violation; no judged DRC marker in the deck's 101 windows; every database shape in the GDS | full-10 sign-off |
+| Static IR drop within 3% per rail | 2.35% (16.4 mV) on VSS, 1.99% on VDD, fed over the M9 pins | full-10 sign-off |
+| Mutants: 26 of 30 and 14 of 20 caught | 30 of 30 and 18 of 20 caught; survivors 90 and 107 are listed in `runs/signoff_pass.rst` | full-10 sign-off (mutants) |
+| Coverage 90% of lines and branches | 98.4% of lines, 96.9% of branches | full-10 sign-off (coverage) |
 
 The run records are in `runs/` (table `runs/runs.csv`). The throughput figure is the bench's own measurement
 from the egress port (its definition is in `tb/fhc_tb.sv`), which holds about two cycles of uncertainty at
