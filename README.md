@@ -26,8 +26,8 @@ full-10 is not a build from one commit. Its routed database is that of run full-
 from a clean clone of 450a132 through detailed routing; the clone was then brought to 4df6122 (the ECO stage
 extracting in a session of its own and mending slew) and 4bd9759 (the pending list), and `make signoff` rebuilt
 the ECO, fill, final report and GDS and ran the command and the project's checks. No input of a stage up to
-detailed routing changed between 450a132 and 4df6122, so a clean build of 4df6122 runs the same stages, but
-that build has not been run. full-9's own sign-off (the first ECO, which wrote back the extractor's reordered
+detailed routing changed between 450a132 and 4df6122, and the flow repeats exactly at a fixed thread count, so
+a clean build of 4df6122 should give the same routed database, but that build has not been run. full-9's own sign-off (the first ECO, which wrote back the extractor's reordered
 wires) failed routing, drc, lvs and electrical; the record says why.
 
 The first whole sign-off run was run full-4 (`runs/signoff_pass.rst`), which failed on timing, the M8 mesh,
