@@ -125,7 +125,7 @@ their pending rows had nothing left to fail under; the design passed them.
      - open: the same 14 shapes; no short
 
 The routing, drc and lvs failures have one cause. The ECO extracted the
-routed database in its own session and wrote that database back. OpenRCX
+routed database in the session that made its edits and wrote that database back. OpenRCX
 reorders every wire of the database that it extracts into connected paths,
 and the reordered wires lost the router's patch rectangles: the DEF written
 from full-9's routed database has no stacked V1/V2 via, the one written after
