@@ -1037,11 +1037,30 @@ Closure.
    * - clock routing layers
      - M5 to M7 for every clock net above the leaves
        (``set_routing_layers -clock``)
+   * - wide clock wires
+     - double width and double spacing on M5 to M7 (rule ``clock_wide``)
+       for the two trunk nets, the top buffer's net and the nets of the
+       two quarter levels below it
 
 Clock nets above the leaves are routed on M5 to M7, whose resistance the
 tree was built for. This departs from the plan, which put the trunk on M6
 and M7. Routed from M4 up in a trial, the long branches of the sparse
 south-east quarter arrived about 40 ps after the rest.
+
+The nets with the long branches, the two trunk nets, the top buffer's net
+and the nets of the first and second quarter levels (22 nets on the
+current core), get a non-default rule of double width and double spacing
+on M5 to M7, assigned by the hook ahead of global routing
+(``flow/global_route_pre.tcl``). On full-13's extraction at SS their wires
+took 64 ps of the latest sink's 351.5 ps, the top buffer's branch to the
+north-west quarter alone 28.8 ps for 111 um. Double width halves a wire's
+resistance, and double spacing keeps its coupling to its neighbours from
+growing with it. The box nets and the leaf nets below them stay on the
+default rule, since their branches are 28 um and less. The router's
+estimate ignores the width of a rule, so the clock tree check at global
+route reads these nets at the default width, and only the extracted
+block shows the gain. The hook fails the stage if the trunk's first net,
+the top buffer's net or a net of either quarter level is missing.
 
 After the tree
 --------------
