@@ -357,3 +357,61 @@ new place (210.968, 86.4 um), on a full row 0.24 um above the macros.
      - None in this tree: the skew is measured against 80 ps.
      - ``check-clock-tree-ss`` and ``check-clock-tree-ff`` of the closure
        run, and ``make clock-levels``
+   * - 30
+     - The first form of the rule doubled the width of the 22 upper tree
+       nets as well as their spacing. The kit's DRC deck, run on test
+       shapes, flags a 48 nm M5 wire at a V4 (V4.M5.AUX.2), a 64 nm M7
+       wire at a V6 (V6.M7.AUX.2) and wide pieces under 0.481 um (M5.W.3,
+       M6.W.3, M7.W.3); full-13's routes of these nets hold 123 such M5
+       vias, 8 M7 vias and 103 short pieces. The router's own check does
+       not know these rules.
+     - major
+     - The rule keeps the default width and doubles the spacing only
+       (``clock_spaced``). The double-width form never reached a run.
+     - sign-off ``drc`` of the closure run, with no class that full-13
+       lacks
+   * - 31
+     - The platform's extraction rules hold one width per layer: 100 um of
+       M5 extracted at 1899.8 ohm and 6.68 fF at 24 nm and at 1900.3 ohm
+       and 6.68 fF at 48 nm. A wider wire would reach the clock tree check
+       at a default wire's resistance, and only the lower coupling would
+       count. With full-13's coupling on the 22 upper nets scaled for the
+       wider gap, insertion at SS was estimated at 336.9 ps for double
+       spacing, against 351.5 ps extracted.
+     - major
+     - Spacing only, which the extraction reads as drawn; the box nets
+       are added, since on the latest path their wire took 9.3 ps against
+       4.5 ps at the second level.
+     - ``check-clock-tree-ss`` and ``check-clock-tree-ff`` of the closure
+       run
+   * - 32
+     - The first text said that the router's estimate ignores the rule
+       (it halves the resistance of a wider rule's net: 381.6 to 344.7 ps
+       on full-13's global route), that double spacing keeps coupling
+       from growing (it lowers it), gave a reason for leaving the box nets
+       out that fits the second level too, and counted 64 ps where the
+       levels named took 68.5 ps.
+     - minor
+     - The Tree section now describes the spacing rule, its nets by level
+       and the 77.8 ps of wire that they took on full-13's latest path.
+     - the specification as committed
+   * - 33
+     - With double width the global route books two tracks a wire on M5,
+       while the kit's spacing beside a wider wire (0.072 um) blocks five,
+       over 1,056 um of M5 in these nets, some inside the network region.
+     - minor
+     - Gone with the default width: double spacing blocks one track on
+       each side.
+     - ``check-network-overflow`` and the router's marker count of the
+       closure run
+   * - 34
+     - The hook checked net names only, before global routing: one net of
+       each pattern passed it. The global router can drop a net's rule
+       under congestion.
+     - minor
+     - The hook walks the tree from the ``clk`` port and fails on a
+       missing trunk or top net and on level counts out of range; the hook
+       after global routing fails if any of the nets has lost its rule.
+       Both were seen to fail on full-13's tree database, with the top
+       buffer's net renamed and with the rule taken off one net.
+     - the global route stage of the closure run

@@ -1037,30 +1037,43 @@ Closure.
    * - clock routing layers
      - M5 to M7 for every clock net above the leaves
        (``set_routing_layers -clock``)
-   * - wide clock wires
-     - double width and double spacing on M5 to M7 (rule ``clock_wide``)
-       for the two trunk nets, the top buffer's net and the nets of the
-       two quarter levels below it
+   * - clock wire spacing
+     - double spacing on M5 to M7 (rule ``clock_spaced``), default width,
+       for every ``clk`` tree net above the leaf buffers
 
 Clock nets above the leaves are routed on M5 to M7, whose resistance the
 tree was built for. This departs from the plan, which put the trunk on M6
 and M7. Routed from M4 up in a trial, the long branches of the sparse
 south-east quarter arrived about 40 ps after the rest.
 
-The nets with the long branches, the two trunk nets, the top buffer's net
-and the nets of the first and second quarter levels (22 nets on the
-current core), get a non-default rule of double width and double spacing
-on M5 to M7, assigned by the hook ahead of global routing
-(``flow/global_route_pre.tcl``). On full-13's extraction at SS their wires
-took 64 ps of the latest sink's 351.5 ps, the top buffer's branch to the
-north-west quarter alone 28.8 ps for 111 um. Double width halves a wire's
-resistance, and double spacing keeps its coupling to its neighbours from
-growing with it. The box nets and the leaf nets below them stay on the
-default rule, since their branches are 28 um and less. The router's
-estimate ignores the width of a rule, so the clock tree check at global
-route reads these nets at the default width, and only the extracted
-block shows the gain. The hook fails the stage if the trunk's first net,
-the top buffer's net or a net of either quarter level is missing.
+Every ``clk`` tree net above the leaf buffers, that is the two trunk
+nets, the top buffer's net, the nets of both quarter levels and the box
+nets (72 nets on full-13's tree: 2, 1, 4, 15 and 50), is routed with
+double spacing on M5 to M7 and the default width, by the rule
+``clock_spaced`` that the hook ahead of global routing assigns
+(``flow/global_route_pre.tcl``). On full-13's extraction at SS the wires
+of these nets took 77.8 ps of the latest sink's 351.5 ps (trunk 9.2 and
+13.5, top 28.8, first level 12.5, second level 4.5, box 9.3 ps), and
+coupling to neighbouring wires was about half of their capacitance (23.3
+of 44.6 fF on the top buffer's net). With the rule a neighbour stands at
+least one free track away. The width stays the default for two reasons:
+the kit's DRC deck flags a wire of twice the width in pieces shorter than
+0.481 um and at the vias that land on it (M5.W.3, V4.M5.AUX.2 and the like
+on M6 and M7), and the platform's extraction rules hold the default width
+only, so a wider wire would be extracted at the default wire's resistance.
+The leaf nets stay on the default rule: each drives gate copies, flop
+group buffers or an SRAM buffer within its group.
+
+The hook finds the nets from the tree, not by name: from the ``clk`` port
+it follows every net whose loads are all tree buffers. It fails the stage
+if the trunk or top buffer's nets are not among them, or if it finds other
+than four first-level nets, fewer than 12 second-level nets or fewer than
+40 box nets. The hook after global routing fails the stage if any of these
+nets has lost the rule. The router's estimate and the flow's timing read
+no coupling, so the gain shows only in the extracted block. A review of
+the rule, on full-13's SPEF with the coupling of the 22 upper nets scaled
+for the wider gap, estimated 336.9 ps of insertion at SS (design review,
+row 30).
 
 After the tree
 --------------

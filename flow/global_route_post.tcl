@@ -7,6 +7,18 @@
 # the gap between the router's estimate and extraction. Hold is repaired again after it, since upsized drivers and
 # split nets make some paths faster. The stage's metrics, reference SDC and route.guide are written before this
 # hook; detailed routing takes its guides from the database, which is written after it.
+# The clock wire spacing rule of the hook ahead of global routing must still stand on every net that it was given.
+set unspaced {}
+foreach name $::fhc_spaced_nets {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_spaced"} {
+    lappend unspaced $name
+  }
+}
+if {[llength $unspaced]} {
+  error "clock wire spacing: [llength $unspaced] tree nets lost their rule at global routing: [lrange $unspaced 0 9]"
+}
+
 puts "Timing before the second repair"
 report_worst_slack -max
 report_worst_slack -min
