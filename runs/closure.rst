@@ -10,8 +10,10 @@ at 34.2 GB), missed on one branch of the ``clk`` tree. The record ends with
 run full-13, the same command from a clean clone of e1ebfe3 with that
 branch fixed, which started at 01:58 and ended at 06:03 (4 h 5 min,
 detailed routing 1 h 53 min at 35.0 GB), and with sign-off runs on that
-build. Every figure at SS and FF below is on extracted parasitics unless it
-says otherwise.
+build, and then with run full-14 from a clean clone of e9a01e8, whose
+upper clock tree nets are routed at double spacing, and a sign-off run on
+its build. Every figure at SS and FF below is on extracted parasitics
+unless it says otherwise.
 
 .. list-table:: Runs of this record
    :header-rows: 1
@@ -44,6 +46,18 @@ says otherwise.
      - 0c2a317 (full-13's build, with its views and pending list
        committed)
      - ``signoff run signoff/fhc.toml --record`` and ``--release``
+   * - full-14, first start
+     - cd28f97, double width and spacing on 22 upper tree nets
+     - clean clone, stopped in placement when the review of the rule
+       came back (section Clock wire spacing)
+   * - full-14
+     - e9a01e8, double spacing on 72 tree nets
+     - clean clone, synthesis to GDS and views; its signoff step was
+       stopped and its project checks run with ``make -k own-checks``
+   * - full-14 sign-off
+     - 9a20d7d (full-14's build, with its views and pending list
+       committed)
+     - ``signoff run signoff/fhc.toml --record``
 
 Clock insertion and skew
 ------------------------
@@ -817,28 +831,341 @@ ingress and parser regions).
 .. image:: images/congestion_full13.png
    :width: 600
 
+Clock wire spacing
+------------------
+
+On full-13's latest path (section Run full-13) the wires of the tree above
+the leaf buffers took 77.8 ps of the 351.5 ps: 9.2 and 13.5 ps on the two
+trunk nets, 28.8 ps on the top buffer's branch to the north-west quarter
+(111 um), 12.5 ps at the first quarter level, 4.5 ps at the second and
+9.3 ps on the box net. The first fix, committed as cd28f97, gave the 22
+nets of the trunk, the top buffer and both quarter levels double width and
+double spacing on M5 to M7. Its run was stopped during placement, before
+global routing, when the review of the change (design review, rows 30 to
+34) showed two faults that a run would not have shown until sign-off:
+
+- the kit's DRC deck, on test shapes, flags a double-width M5 wire at a
+  V4 (V4.M5.AUX.2), a double-width M7 wire at a V6 (V6.M7.AUX.2) and
+  double-width pieces under 0.481 um (M5.W.3, M6.W.3, M7.W.3), and
+  full-13's routes of the 22 nets held 123 such M5 vias, 8 M7 vias and
+  103 short pieces;
+- the platform's extraction rules hold one width a layer: 100 um of M5
+  extracted at 1899.8 ohm and 6.68 fF at 24 nm and at 1900.3 ohm and
+  6.68 fF at 48 nm, so the check would have seen only the lower coupling
+  of the wider gap.
+
+Coupling was about half of these nets' capacitance on full-13's SPEF
+(23.3 of 44.6 fF on ``clock_tree_net``, 17.8 of 29.6 fF on
+``clock_tree_2_net``). With that coupling scaled for a double gap on the 22
+nets, the review's STA estimate gave 336.9 ps of insertion at SS and skew
+of 51.7 ps at SS and 39.6 ps at FF. Commit e9a01e8 therefore keeps the
+default width and doubles the spacing only (rule ``clock_spaced``), on
+every net above the leaf buffers, box nets included: 72 nets, found by
+walking the tree from the ``clk`` port (specification section Tree).
+
+Two trials of the double-width rule on full-13's routed database, run
+before the review came back, gave no figure. A detailed route of the 22
+rerouted nets inside the whole block was killed for memory at 28 GB
+(two such routes side by side), and a route of a copy without the signal
+nets, which was meant to give the rule's effect against an unrouted
+baseline, was stopped when the rule was dropped. That copy's baseline,
+full-13's clock wires with every other net removed and extracted alone,
+read 315.2 ps at SS against 351.5 ps with the signal nets: the neighbours'
+coupling is worth about 36 ps on the latest path, which is what the
+spacing rule works on.
+
+Run full-14
+-----------
+
+Run full-14 is ``make signoff SIGNOFF_ARGS=--record THREADS=8`` from a
+clean clone of e9a01e8, started at 08:44. The hook ahead of global routing
+put the rule on 72 nets (4, 15 and 50 at the three quarter levels), and
+the hook after it found every rule in place. Global routing ended with no
+overflow (19.36% of the routing resources used, against 19.04% in
+full-13), setup -2.45 ps and hold
++10.02 ps on the router's estimate, against +0.13 ps and +10.01 ps in
+full-13. Detailed routing took 2 h 33 min (09:37 to 12:10, 34.5 GB at
+peak), 40 minutes more than full-13's, with 30,994 markers after the
+first pass against 30,670, and ended with 0 markers. The ECO stage read
+the routed block at -29.9 ps of setup at SS (56 endpoints) and swapped 510
+cells to their SLVT twins (one taken back for hold), which left +6.4 ps; its timer read hold at
+-7.4 ps at one endpoint under the flow's constraints (section What failed
+or went unchecked). The final database was written at 12:21 and the views
+at 12:26.
+
+The views differ from the committed full-13 models, as any new tree makes
+them (the ``signoff`` run of this build at e9a01e8 had printed ``fail
+views/fhc_top_ss.lib: 2158 entries differ from build/views/fhc_top_ss.lib``
+when it was stopped). Commit 9a20d7d commits full-14's two Liberty models
+(the LEF is unchanged) and empties the pending list, and the sign-off run
+below is ``signoff run signoff/fhc.toml --record`` on full-14's build with
+the clone at 9a20d7d, whose flow inputs equal e9a01e8's. The signoff
+command of the ``make signoff`` run was stopped at 12:27, before it judged
+anything but the views, so that this run had the cores; the stop also
+ended that ``make``, and the project checks were then run on the same
+build with ``make -k own-checks`` from the clone at e9a01e8.
+
+Extracted, full-14's tree reads:
+
+.. list-table:: full-14's tree, extracted (ps, late arrival at the cell outputs)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Depth (cells)
+     - SS min
+     - SS max
+     - FF min
+     - FF max
+   * - trunk, 2 stages
+     - 36.4, 72.7
+     -
+     - 21.3, 48.7
+     -
+   * - top
+     - 118.0
+     -
+     - 82.9
+     -
+   * - first quarter level (4)
+     - 169.6
+     - 183.5
+     - 122.6
+     - 134.9
+   * - second quarter level (15)
+     - 206.6
+     - 227.1
+     - 150.6
+     - 167.2
+   * - box buffers (50)
+     - 235.1
+     - 266.4
+     - 171.2
+     - 194.9
+   * - leaf buffers (326)
+     - 262.9
+     - 306.3
+     - 190.8
+     - 225.4
+   * - drivers (2,463)
+     - 288.6
+     - 338.4
+     - 207.4
+     - 245.7
+
+.. list-table:: Sinks by quarter, extracted (ps)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - First-level buffer
+     - full-13 at SS
+     - full-14 at SS
+     - full-14 at FF
+   * - ``clock_tree_0``, south-west
+     - 296.1 to 328.9
+     - 294.0 to 328.3
+     - 212.1 to 238.1
+   * - ``clock_tree_1``, south-east
+     - 297.1 to 347.6
+     - 291.3 to 337.8
+     - 210.8 to 248.0
+   * - ``clock_tree_2``, north-west
+     - 302.1 to 351.5
+     - 291.8 to 339.9
+     - 211.4 to 248.1
+   * - ``clock_tree_3``, north-east
+     - 292.3 to 325.0
+     - 288.8 to 323.6
+     - 207.5 to 232.4
+
+``check-clock-tree-ss`` passes::
+
+   PASS clock tree ss (SPEF parasitics): clk insertion 339.9 ps (limit 350), skew 51.1 ps (limit 80)
+
+and ``check-clock-tree-ff`` reads 248.1 ps and 40.6 ps. The latest
+sinks of the two late quarters came in 11.6 ps (north-west) and 9.8 ps
+(south-east) earlier, and the earliest by 3.5 ps, so the skew fell from
+59.3 to 51.1 ps. The gain is smaller than the review's 14.6 ps estimate
+for the 22 upper nets, and it does not come where the wire is longest:
+the two trunk nets, which run alone, moved by 0.0 and 0.8 ps, and the top
+buffer's branch to the north-west quarter took 26.8 ps against 28.8 ps.
+The latest sink is now ``u_unpacker.offset[3].start[3]``, behind a flop
+group buffer in the north-west quarter::
+
+   clock_tree              BUFx24  at (138.4, 87.6)   in  85.4  out 118.0 ps
+   clock_tree_2            BUFx24  at (70.2, 130.0)   in 144.8  out 183.5 ps
+   clock_tree_2_1          BUFx24  at (104.3, 108.7)  in 194.8  out 227.1 ps
+   clock_tree_2_1_0        BUFx24  at (87.3, 98.1)    in 232.8  out 261.8 ps
+   clock_tree_2_1_0_leaf_4 BUFx24  at (99.3, 96.3)    in 270.5  out 301.2 ps
+   clock_group_76          BUFx3   at (100.0, 96.8)   in 304.3  out 338.4 ps
+   u_unpacker.offset[3].start[3]                      in 339.9 ps
+
+The margin at SS is 10.1 ps. The figures are from ``make clock-levels``
+and the two checks on full-14's ``6_final.spef``; the ECO stage's SPEF,
+read before fill, gave the same 339.9 ps and 51.1 ps.
+
+The sign-off run on full-14's build at 9a20d7d (``signoff run
+signoff/fhc.toml --record -j 11``, 12:27 to 13:00) ended::
+
+   SIGNOFF FAIL fhc (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, levels, faults, record
+   fail hold/func/FF: -0.006653 ns (at least 0), scan_in[4] to lane[5].u_lane.hold[5].stage_value[1]$_DFF_P_/SI; 1 of 38095 endpoints miss, by 0.006653 ns in all
+   fail hold/func/TT: -0.0004 ns (at least 0), scan_in[4] to lane[5].u_lane.hold[5].stage_value[1]$_DFF_P_/SI; 1 of 38095 endpoints miss, by 0.0004 ns in all
+
+with the same two lines in the shift mode. The ``rebuilt`` check found the
+committed views equal to full-14's (3 of 3), and the run wrote
+``runs/signoff.csv``. Every other check passed, DRC and LVS among them.
+
+The path is the one that the ECO stage's timer read at -7.4 ps: the input
+delay of ``scan_in[4]`` counts from the mean ``clk`` arrival at the
+registers, and the first flop of chain 4 is clocked late. Against
+full-13's reading of the same path at FF, the mean arrival came 4.2 ps
+earlier (212.9 against 217.1 ps) with the faster tree, and the flop's own
+clock came about 5 ps later: its leaf buffer ``clock_tree_0_3_0_leaf_1``
+took 29.5 ps at FF against 22.2 ps, with 18.6 fF of load, while the levels
+above it moved by less than 1 ps. The leaf net is on the default rule, so
+its new route is the likely cause; it was not compared with full-13's.
+The data path is the port, ``scan_in_buffer_4`` (BUFx2, RVT, the slowest
+twin the flow has) and 16.5 ps of wire to the SI pin. The flow's hold
+repair at global route ended at +10.02 ps over all endpoints, so the
+router's estimate read this path at least 17 ps slower than extraction.
+The miss stands in ``signoff/pending``.
+
+The project checks, ``make -k own-checks`` on full-14's build at e9a01e8,
+all passed: scan shift (16 chains, 17,589 flops, 0 faults, 1,295 cycles),
+reset-x on the final and synthesized netlists, both clock tree checks,
+outline (45.68%, 1.6000), Vt share (SLVT 4.26%), network overflow (none in
+the region or the die) and both Liberty checks.
+
+.. list-table:: Worst paths by class (full-14, sign-off)
+   :header-rows: 1
+   :widths: 45 35 20
+
+   * - Class
+     - Path
+     - Slack
+   * - register to register, setup at SS
+     - ``u_packer.fill_copy[13]`` to ``u_packer.first_beat[228]``
+     - +6.4 ps
+   * - ``m_axis_tready`` to the egress gate copy, setup at TT
+     - ``m_axis_tready`` to ``u_egress.u_output_gate.u_icg_clone_1/ENA``
+     - +150.2 ps
+   * - output setup at SS
+     - ``u_ingress.s_axis_tready`` to ``s_axis_tready``
+     - +152.7 ps
+   * - scan input, hold at FF
+     - ``scan_in[4]`` to ``lane[5].u_lane.hold[5].stage_value[1]/SI``
+     - -6.7 ps
+   * - scan input, hold at SS
+     - the same path
+     - +9.2 ps
+   * - output hold at FF
+     - ``u_egress.m_axis_tdata[134]`` to ``m_axis_tdata[134]``
+     - +56.2 ps
+
+.. list-table:: Before and after (sign-off figures)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - full-13
+     - full-14
+   * - setup at SS
+     - +5.4 ps (633 SLVT swaps)
+     - +6.4 ps (509 SLVT swaps)
+   * - hold at FF
+     - +1.9 ps (SRAM address)
+     - -6.7 ps (``scan_in[4]``, 1 endpoint); -0.4 ps at TT
+   * - ``clk`` insertion and skew at SS (project check)
+     - 292.3 to 351.5 ps, 59.3 ps
+     - 288.8 to 339.9 ps, 51.1 ps
+   * - insertion and skew at FF (project check)
+     - up to 254.7 ps, 45.4 ps
+     - up to 248.1 ps, 40.6 ps
+   * - mean ``clk`` arrival at SS, TT, FF (port budgets)
+     - 300.6, 245.5, 217.1 ps
+     - 293.8, 240.3, 212.9 ps
+   * - port register skew at SS (limit 44.4 ps)
+     - 22.7 ps
+     - 22.5 ps
+   * - clock pin slew at TT (limit 60 ps)
+     - 31.5 ps
+     - 30.6 ps
+   * - signal slew at SS (limit 320 ps)
+     - 286.2 ps
+     - 309.9 ps
+   * - detailed routing
+     - 1 h 53 min, 0 markers
+     - 2 h 33 min, 0 markers
+   * - wire length
+     - 635,570 um
+     - 641,533 um
+   * - static IR drop
+     - 1.94% (VDD, 13.6 mV); VSS 1.51%
+     - 1.95% (VDD, 13.6 mV); VSS 1.50%
+   * - power at the workload
+     - 67.1 mW
+     - 67.0 mW
+   * - cells after routing
+     - 79,068
+     - 79,138
+   * - utilization
+     - 45.66%
+     - 45.68%
+   * - SLVT share
+     - 4.42%
+     - 4.26%
+   * - routing, DRC, LVS
+     - clean
+     - clean (router 0, deck 0 judged markers)
+
+The layout picture of full-14 is ``runs/images/final_full14.png`` and its
+global-route congestion map ``runs/images/congestion_full14.png`` (no GCell
+over capacity; 54,606 of 143,700 GCells full on some layer, the same
+regions as full-13's).
+
+.. image:: images/final_full14.png
+   :width: 600
+
+.. image:: images/congestion_full14.png
+   :width: 600
+
 What failed or went unchecked
 -----------------------------
 
-- ``check-clock-tree-ss`` fails on full-13 by 1.5 ps of insertion (351.5 ps
-  against 350 ps) in the north-west quarter, after four trees. It stays in
-  ``signoff/pending`` with that figure. Double-width wires on the upper
-  tree were not tried.
-- The ``make signoff`` of e1ebfe3 ended SIGNOFF FAIL on its own stale
-  pending rows and views. The sign-off that passed ran on that build with
-  the clone at 0c2a317, whose flow inputs are equal; no clean build of
-  0c2a317 was made.
-- Hold at the SRAM address pins is +1.9 ps at FF against the flow's 10 ps
-  margin: hold repair on extracted parasitics needs the ECO with routing,
-  which the flow does not have.
-- The ECO stage's own timer read -0.5 ps of hold at one endpoint under the
-  flow's constraints; the endpoint was not traced.
+- No ``make signoff`` of one commit has yet ended with SIGNOFF PASS and
+  every project check passing. Full-14's own ``make signoff`` of e9a01e8
+  was stopped in its signoff step, which would have failed on the
+  committed full-13 models (``rebuilt``); the sign-off that passed ran on
+  that build with the clone at 9a20d7d. A clean ``make signoff`` of
+  9a20d7d, whose flow inputs equal e9a01e8's and which holds full-14's
+  models, was not run: it takes about 4 h 30 min at 8 threads.
+- ``signoff run --release`` was not run on full-14's build.
+- Detailed routing took 2 h 33 min against 1 h 53 min in full-13. The
+  spacing rule is the only change to routing, but which of its nets cost
+  the time was not looked into.
+- The ECO stage's timer read hold at -7.4 ps (full-13: -0.5 ps) at one
+  endpoint under the flow's constraints. It was traced in an STA session
+  like the ECO's (SS and FF loaded, the flow's ``5_route.sdc``, the ECO's
+  SPEF on both corners): the path runs from ``scan_in[4]`` through
+  ``scan_in_buffer_4`` to ``lane[5].u_lane.hold[5].stage_value[1]/SI``,
+  timed against the functional ``clk`` because the flow leaves
+  ``scan_en`` free. Sign-off holds ``scan_en`` low in its functional
+  mode, where the SI pin is not timed, and times the path in its shift
+  mode. In the project's own STA of full-13's block the path's shift-mode
+  hold at FF was +25.2 ps (worst over all ``scan_in`` ports); the cause of
+  the 25 ps between the two readings was not analysed.
+- Hold at the SRAM address pins stays near the limit (+2.0 ps at FF in the
+  flow's reading of full-14's ECO database) against the flow's 10 ps
+  margin, for the cause given in section Hold at the SRAM inputs.
+- Sign-off hold misses on one scan input path, by 6.7 ps at FF and 0.4 ps
+  at TT (section Run full-14). The path stands in ``signoff/pending``. No
+  fix was tried: a delay cell needs an incremental detailed route of the
+  block, which the trials on full-13's database put at close to a full
+  route's first pass, and the session's time did not allow it.
 - The drc deck ran on 101 of 504 windows, as the command samples them.
 - Mutant survivors 90 and 107 remain, equivalent at the ports under the
   specification.
 - The Liberty models carry the latest clock-to-output only, so hold timed
   from them at the chip is optimistic by up to 22.6 ps at SS (measured on
   full-10).
-- The integration notes' pin, supply and clock tables were brought to
-  full-13 where its runs gave the figure; the port slack table is still
-  full-10's.
+- The integration notes describe release 1.1, the build of full-13, and
+  were not brought to full-14; their port slack table is still full-10's.
