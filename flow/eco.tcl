@@ -200,6 +200,8 @@ proc ::fhc_eco::run {} {
   variable hold_margin
   set out [open $report w]
   log "ECO on the routed database: setup margin $setup_margin ps at the slow corner, hold margin $hold_margin ps"
+  log "timed under the implementation constraints, whose hold margins on the scan inputs (30 ps) and the SRAM\
+    clock pins (12 ps) sign-off does not have"
   set_propagated_clock [all_clocks]
   extract [file join $::env(RESULTS_DIR) 5_2_route.odb]
   summary "routed"
