@@ -1122,21 +1122,48 @@ so hold looks better than it is. The SRAM inputs need 50 ps of hold, so
 their minimum paths are the longest in the block and lose the most: in run
 full-9 they lost a median of 2.0 ps and up to 19.5 ps between the estimate
 and the extraction, and the worst sign-off hold was +0.6 ps at
-``u_lookup.u_section_ram1``'s address against the flow's +10 ps.
+``u_lookup.u_section_ram1``'s address against the flow's +10 ps. In run
+full-14 the same pins lost a median of 4.0 ps and up to 16.1 ps, and the
+same address pin ended at +2.0 ps.
 
-A hold uncertainty of 20 ps instead of 8 ps on the SRAM clock pins, in the
-implementation constraints only, was tried on full-9's placement with the
-H-tree. Repair at global route added 1,099 delay cells, and the south-east
-quarter's branch of the tree came out of global routing with 38.3 fF of wire
-instead of 27.2 fF and 58 ps more delay on the router's estimate. The guard
-was taken out on the inference that its cells had congested the output
-buffer channels. Run full-11, built without it, then showed that inference
-wrong: its repair at global route added 1,171 delay cells and the same
-branch took the same detour (run record Closure). The SRAM inputs keep the
-10 ps margin of every other endpoint. A repair that holds its margin to
-sign-off needs the extracted parasitics of the routed block, that is delay
-cells in the ECO after routing with an incremental route, which the flow does
-not have (section ECO after routing).
+The core scan inputs lose more. Each drives one net from its port buffer
+(``BUFx2``) to the first flop of its chain; for ``scan_in[4]`` that flop
+lay about 120 um (Manhattan) from the port, and the global route ran on M2
+and M3. In run full-14 the router's estimate gave ``scan_in[4]``'s
+net 20.8 fF against 11.1 fF extracted, a slew of 148 ps at the ``SI`` pin
+against 62 ps and 42.7 ps of wire delay against 16.5 ps, so hold at FF
+read +24.2 ps at global route and -7.4 ps on the extraction (-6.7 ps in
+sign-off). The fifteen core scan inputs lost 8.2 to 31.6 ps between the two
+readings, and every other input at most 9.5 ps.
+
+The implementation constraints (``constraints/fhc_flow.sdc``) therefore
+add a margin to these two classes, on top of the flow's 10 ps:
+
+- the core scan inputs have a minimum input delay of -30 ps instead of 0,
+  so repair leaves them at least 40 ps on the estimate;
+- the SRAM clock pins have a hold uncertainty of 20 ps instead of 8 ps,
+  so repair leaves their inputs at least 22 ps on the estimate (a pin's
+  own uncertainty replaces the clock's for both checks, so the setup
+  uncertainty of 27 ps is given again there).
+
+Sign-off reads the functional and shift constraints, which have neither.
+The ECO stage reads the implementation constraints, so its hold figures
+carry both margins.
+
+The SRAM margin was tried once before, on full-9's placement with the
+H-tree: repair at global route added 1,099 delay cells, and the south-east
+quarter's branch of the tree came out of global routing with 38.3 fF of
+wire instead of 27.2 fF and 58 ps more delay on the router's estimate. The
+margin was taken out on the inference that its cells had congested the
+output buffer channels. Run full-11, built without it, then showed that
+inference wrong: its repair at global route added 1,171 delay cells and the
+same branch took the same detour (run record Closure). On full-14's global
+route, 23 SRAM input pins had less than 20 ps of estimated hold slack, so
+the margin adds delay cells at about that many pins. A repair that keeps
+the whole margin to sign-off would need the extracted parasitics of the
+routed block, that is delay cells in the ECO after routing with an
+incremental route, which the flow does not have (section ECO after
+routing).
 
 Budgets
 -------
@@ -1242,9 +1269,9 @@ database.
    cell on a path within 5 ps of failing hold at FF is swapped back.
 
 The stage changes no wire. Hold is repaired before routing with a 10 ps
-margin (section After the tree), and a hold miss that remains after
-routing is written to the stage's report and left to sign-off. Section Hold
-at the SRAM inputs gives the figures of the margin that is lost on the way. An earlier
+margin (section After the tree) and more on the scan inputs and the SRAM
+inputs (section Hold at the SRAM inputs), and a hold miss that remains
+after routing is written to the stage's report and left to sign-off. An earlier
 form of the stage also inserted delay cells where hold failed and routed
 their nets again by incremental global and detailed routing. No run reached
 the end of that route (a trial on full-4's database reached 10% of its first

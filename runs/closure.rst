@@ -1128,6 +1128,82 @@ regions as full-13's).
 .. image:: images/congestion_full14.png
    :width: 600
 
+Hold at the scan inputs
+-----------------------
+
+Full-14's one sign-off miss was traced on its build in an STA session
+with the flow's libraries for SS and FF, the flow's ``5_1_grt.sdc`` and
+the global router's estimate on ``5_1_grt.odb``, against the same session
+on ``6_final.odb`` with ``6_final.spef`` and ``5_route.sdc`` (scripts kept
+outside the repository). At FF:
+
+.. list-table:: Hold from ``scan_in[4]`` to ``lane[5].u_lane.hold[5].stage_value[1]/SI`` at FF (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Global route estimate
+     - Extracted
+   * - reference pin of the input delay (``u_ingress.entry_data[994]/CLK``)
+     - 221.67
+     - 196.27
+   * - port to ``SI``: ``scan_in_buffer_4`` (BUFx2) and its net
+     - 67.11 (22.56 + 42.74)
+     - 36.65 (18.73 + 16.45)
+   * - load of the buffer's net
+     - 20.75 fF
+     - 11.13 fF
+   * - slew at ``SI``
+     - 148.35
+     - 61.91
+   * - capture clock at the flop
+     - 263.53
+     - 234.09
+   * - uncertainty, library hold
+     - 8, -6.96
+     - 8, -1.75
+   * - slack
+     - +24.21
+     - -7.43
+
+The clocks moved together (the capture pin's lag behind the reference pin
+shrank by 4.0 ps, from 41.9 to 37.8 ps, in the path's favour) and the library hold time moved
+5.2 ps against the path with the sharper slew. The estimate's error is in
+the data net: the global route takes it up M3 from the buffer beside the
+port, 73 um east on M2 and 35 um north on M3 to the first flop of chain 4,
+and the estimate gives it nearly twice the extracted load, so the path
+reads 30.5 ps slower than it is. Sign-off's reading of the same path was
+-6.65 ps, 0.8 ps from this session's.
+
+Over every input port at FF, the fifteen core scan inputs lost 8.2 to
+31.6 ps between the two readings (ten of them more than 18 ps), because
+each drives one long net to the first flop of its chain; ``scan_en``,
+which sign-off holds by case analysis, lost 13.5 ps; every other input lost
+at most 9.5 ps and ended with at least 8.4 ps. Setup from the scan inputs
+at SS is at least 170 ps. The SRAM input pins lost a median of 4.0 ps and
+up to 16.1 ps, and ``u_lookup.u_section_ram1``'s ``addr_in[7]`` went from
++12.4 to +2.0 ps (10.4 ps lost); 23 of the 774 SRAM input pins had less
+than 20 ps on the estimate.
+
+The fix is in the implementation constraints only (62f9515): the core scan
+inputs take a minimum input delay of -30 ps, and the SRAM clock pins a hold
+uncertainty of 20 ps instead of 8 ps, so that the flow's repair leaves
+40 ps and 22 ps on the estimate where these classes have lost up to
+31.6 ps and 19.5 ps (full-9). Sign-off's constraints are unchanged. On
+full-14's global-route database these constraints read scan_in[4] at
+-9.0 ps and ``addr_in[7]`` at +0.4 ps before any repair, and the check
+that the file finds seven SRAM clock pins fails when it expects eight.
+
+The project's own port timing script read the scan inputs' worst hold in
+the shift mode at +20.4 ps on full-14 (+25.2 ps on full-13), where
+sign-off read -6.65 ps. The script reads the stock Liberty files, whose
+clock gates pass no clock edge while ``SE`` is held at 1, so in the shift
+mode it leaves every register behind a clock gate untimed; ``scan_in[4]``
+has no path in that session at all. Sign-off reads corrected copies of the
+sequential libraries without the gates' ``when`` conditions. The script's
+shift-mode figures are therefore figures for the ungated registers only,
+and are not used in the records.
+
 What failed or went unchecked
 -----------------------------
 
@@ -1143,16 +1219,11 @@ What failed or went unchecked
   spacing rule is the only change to routing, but which of its nets cost
   the time was not looked into.
 - The ECO stage's timer read hold at -7.4 ps (full-13: -0.5 ps) at one
-  endpoint under the flow's constraints. It was traced in an STA session
-  like the ECO's (SS and FF loaded, the flow's ``5_route.sdc``, the ECO's
-  SPEF on both corners): the path runs from ``scan_in[4]`` through
-  ``scan_in_buffer_4`` to ``lane[5].u_lane.hold[5].stage_value[1]/SI``,
-  timed against the functional ``clk`` because the flow leaves
-  ``scan_en`` free. Sign-off holds ``scan_en`` low in its functional
-  mode, where the SI pin is not timed, and times the path in its shift
-  mode. In the project's own STA of full-13's block the path's shift-mode
-  hold at FF was +25.2 ps (worst over all ``scan_in`` ports); the cause of
-  the 25 ps between the two readings was not analysed.
+  endpoint under the flow's constraints: the path from ``scan_in[4]`` to
+  ``lane[5].u_lane.hold[5].stage_value[1]/SI``, which sign-off failed in
+  both modes.
+  Its cause and the project's own script's +25.2 ps on full-13 are in
+  section Hold at the scan inputs.
 - Hold at the SRAM address pins stays near the limit (+2.0 ps at FF in the
   flow's reading of full-14's ECO database) against the flow's 10 ps
   margin, for the cause given in section Hold at the SRAM inputs.
