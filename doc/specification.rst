@@ -1074,7 +1074,7 @@ no coupling, so the gain shows only in the extracted block. A review of
 the rule, on full-13's SPEF with the coupling of the 22 upper nets scaled
 for the wider gap, estimated 336.9 ps of insertion at SS (design review,
 row 31). Run full-14, the first with the rule, read 339.9 ps and a skew of
-51.1 ps at SS (run record Closure).
+51.1 ps at SS, and run full-15 339.0 ps and 50.4 ps (run record Closure).
 
 After the tree
 --------------

@@ -10,41 +10,40 @@ header leaves corrected. It is implemented flat on ASAP7 at 1.125 GHz with seven
 APB3. The Dunlin FHC Specification, Interface document, Integration Notes and Design Review are in `doc/`,
 and the bit-exact reference model in `model/`.
 
-<img src="runs/images/final_full14.png" alt="routed layout of run full-14" width="480">
+<img src="runs/images/final_full15.png" alt="routed layout of run full-15" width="480">
 
 ## Status
 
-The current block is the build of run full-14: `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-e9a01e8, whose upper clock tree nets are routed at double spacing; commit 9a20d7d adds its views and pending
-list, so its flow inputs equal e9a01e8's (record `runs/closure.rst`, section Run full-14). On that build, with
-the clone at 9a20d7d, the signoff command ends SIGNOFF FAIL on one item, hold on one scan input path:
--6.7 ps at FF and -0.4 ps at TT from `scan_in[4]` to the first flop of chain 4. The miss stands in
-`signoff/pending`; a delay cell there needs an incremental detailed route, which the ECO stage does not do.
-Every project check passes, the clock tree check at SS among them (339.9 ps against 350 ps). `signoff run
---release` was not run on this build, and no `make signoff` of 9a20d7d itself was run.
+The current block is the build of run full-15: `make signoff SIGNOFF_ARGS=--record` from a clean clone of
+62f9515, which adds hold margins on the scan inputs and the SRAM clock pins to the implementation constraints;
+commit e5288c3 adds its views and empties the pending list, and a499986 adds its `runs/signoff.csv`, so the
+flow inputs of both equal 62f9515's (record `runs/closure.rst`, section Run full-15). On that build, with the
+clone at e5288c3, `signoff run --record` ends SIGNOFF PASS (28 passed), and `signoff run --release` at a499986
+ends SIGNOFF PASS under the release bars (29 passed, record 18 of 18), which makes this build release 1.2.
+Every project check passes on the same build. The run's own signoff step was stopped, since it would have
+compared the views with full-14's, and no clean `make signoff` of a499986 itself has been run.
 
-Release 1.1 (commit 0c2a317, the build of run full-13) is the last block signed off: SIGNOFF PASS, also under
-the release bars (29 passed), with the clock tree check at SS 1.5 ps over (351.5 ps). Release 1.0 (22dfc15,
-run full-11) was not signed off.
+Release 1.1 (commit 0c2a317, the build of run full-13) was signed off under the release bars with the clock
+tree check at SS 1.5 ps over (351.5 ps).
 
-| Target (requirements) | Measured in run full-14 | Met |
+| Target (requirements) | Measured in run full-15 | Met |
 |---|---|---|
 | Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 | yes |
-| About 50,000 placed cells (corrected to about 80,000) | 79,138 cells after routing and 7 SRAMs (77,591 synthesized) | as corrected |
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | setup +6.4 ps at SS (after 509 SLVT swaps in the ECO), +150.2 ps at TT, +224.7 ps at FF | yes |
-| Hold at SS and FF, 8 ps uncertainty | +9.2 ps at SS; -0.4 ps at TT and -6.7 ps at FF on `scan_in[4]` (1 of 38,095 endpoints) | no |
-| Offset loops meet setup with no exception | no exception; worst setup path +6.4 ps | yes |
+| About 50,000 placed cells (corrected to about 80,000) | 79,126 cells after routing and 7 SRAMs (77,591 synthesized) | as corrected |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | setup +5.9 ps at SS (after 480 SLVT swaps in the ECO), +157.7 ps at TT, +229.7 ps at FF | yes |
+| Hold at SS and FF, 8 ps uncertainty | +19.0 ps at SS, +11.3 ps at TT, +4.1 ps at FF | yes |
+| Offset loops meet setup with no exception | no exception; worst setup path +5.9 ps | yes |
 | APB clock 100 MHz, asynchronous | crossings check passes | yes |
 | Scan shift at 200 MHz, full scan, clock gating | shift setup +754.5 ps; 16 chains, 17,589 flops shifted through on the final netlist | yes |
-| Insertion delay at most 350 ps, skew at most 80 ps | 288.8 to 339.9 ps and 51.1 ps at SS; up to 248.1 ps and 40.6 ps at FF | yes |
-| Port register skew (sign-off, 44.4 ps) and clock pin slew (60 ps) | 22.5 ps at SS; 30.6 ps at TT | yes |
-| Signal slew (320 ps) | 309.9 ps at worst at SS | yes |
-| SLVT at most 25% of cells | 4.26% | yes |
-| Utilization 46% on a 1.6 : 1 rectangle; die area at most 48,400 um2 | 45.68%, 1.6000 : 1; 48,336.7 um2 | yes |
+| Insertion delay at most 350 ps, skew at most 80 ps | up to 339.0 ps and 50.4 ps at SS; up to 248.0 ps and 40.6 ps at FF | yes |
+| Port register skew (sign-off, 44.4 ps) and clock pin slew (60 ps) | 22.3 ps at SS; 31.3 ps at TT | yes |
+| Signal slew (320 ps) | 288.2 ps at worst at SS | yes |
+| SLVT at most 25% of cells | 4.22% | yes |
+| Utilization 46% on a 1.6 : 1 rectangle; die area at most 48,400 um2 | 45.67%, 1.6000 : 1; 48,336.7 um2 | yes |
 | Signals on M1 to M7, power on M8 and M9; pins by edge | as planned (`make check-floorplan`) | yes |
 | No GCell over capacity in the network region | none in the region, none in the die | yes |
 | Routing, DRC, LVS | clean; no judged DRC marker | yes |
-| Static IR drop within 3% per rail | 1.95% (13.6 mV) on VDD, 1.50% on VSS | yes |
+| Static IR drop within 3% per rail | 1.96% (13.7 mV) on VDD, 1.50% on VSS | yes |
 | Mutants and coverage | 30 of 30 and 18 of 20 caught; 98.4% of lines, 96.9% of branches | yes |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist and chains, SPEF, SDC by `make views`; Liberty within 5 ps of the block at 700 ports | yes |
 
