@@ -377,7 +377,10 @@ pending list of commit e5288c3, whose flow inputs equal 62f9515's, also
 under the release bars at a499986 (release 1.2), and every project check
 passes on it. The figures below come from that sign-off run
 and the project checks, on extracted parasitics. Its pins, LEF abstract and
-chains equal those of runs full-11 and full-13.
+chains equal those of runs full-11 and full-13. Run full-16, ``make
+signoff`` from a clean clone of 250d14a, rebuilt the same netlist, DEF,
+parasitics and views and ended SIGNOFF PASS with every project check
+passing, so every figure below holds for it as well.
 
 .. list-table:: Pin extents (run full-15, pin centres)
    :header-rows: 1

@@ -10,23 +10,22 @@ header leaves corrected. It is implemented flat on ASAP7 at 1.125 GHz with seven
 APB3. The Dunlin FHC Specification, Interface document, Integration Notes and Design Review are in `doc/`,
 and the bit-exact reference model in `model/`.
 
-<img src="runs/images/final_full15.png" alt="routed layout of run full-15" width="480">
+<img src="runs/images/final_full15.png" alt="routed layout of runs full-15 and full-16 (equal layouts)" width="480">
 
 ## Status
 
-The current block is the build of run full-15: `make signoff SIGNOFF_ARGS=--record` from a clean clone of
-62f9515, which adds hold margins on the scan inputs and the SRAM clock pins to the implementation constraints;
-commit e5288c3 adds its views and empties the pending list, and a499986 adds its `runs/signoff.csv`, so the
-flow inputs of both equal 62f9515's (record `runs/closure.rst`, section Run full-15). On that build, with the
-clone at e5288c3, `signoff run --record` ends SIGNOFF PASS (28 passed), and `signoff run --release` at a499986
-ends SIGNOFF PASS under the release bars (29 passed, record 18 of 18), which makes this build release 1.2.
-Every project check passes on the same build. The run's own signoff step was stopped, since it would have
-compared the views with full-14's, and no clean `make signoff` of a499986 itself has been run.
+The current block is closed by run full-16: `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone
+of 250d14a ended SIGNOFF PASS (28 passed) with every project check passing and exit status 0 (record
+`runs/closure.rst`, section Run full-16). Its flow inputs equal those of 62f9515, which adds hold margins on the
+scan inputs and the SRAM clock pins to the implementation constraints, and the flow repeated run full-15 exactly
+at 8 threads: netlist, DEF, SPEF, views and the `runs/signoff.csv` it wrote equal full-15's. Release 1.2 is
+`signoff run --release` at a499986 on full-15's build (SIGNOFF PASS, 29 passed, record 18 of 18), the same block;
+no release run was made on full-16's build.
 
 Release 1.1 (commit 0c2a317, the build of run full-13) was signed off under the release bars with the clock
 tree check at SS 1.5 ps over (351.5 ps).
 
-| Target (requirements) | Measured in run full-15 | Met |
+| Target (requirements) | Measured in runs full-15 and full-16 (equal builds) | Met |
 |---|---|---|
 | Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 | yes |
 | About 50,000 placed cells (corrected to about 80,000) | 79,126 cells after routing and 7 SRAMs (77,591 synthesized) | as corrected |
