@@ -8,7 +8,8 @@
 # 3. Setup at the slow corner: the cells of every failing path take their SLVT twin. A swap that leaves a hold
 #    miss at the fast corner is taken back.
 # The stage changes no wire. Hold is repaired before routing with a margin, and a hold miss left here is
-# reported and goes to sign-off as it is. repair_timing is not used here: on the routed database it builds its
+# reported and goes to sign-off as it is. The report gives hold under the implementation constraints, whose
+# margins sign-off does not have, and then under the sign-off constraints of each mode (flow/eco_hold.tcl). repair_timing is not used here: on the routed database it builds its
 # parasitics from the global routes, and it stopped with RSZ-0074 in a trial.
 #
 # The hook is sourced inside a procedure, so the state it shares lives in ::fhc_eco.
@@ -47,10 +48,40 @@ proc ::fhc_eco::extract {odb} {
   }
 }
 
+# hold under the sign-off constraints, each mode in a session of its own, both at once
+proc ::fhc_eco::signoff_hold {odb} {
+  variable spef
+  set constraints [file dirname $::env(FHC_FUNC_SDC)]
+  set threads [expr {max(1, $::env(NUM_CORES) / 2)}]
+  set script {}
+  foreach mode {func shift} {
+    append script "FHC_MODE=$mode FHC_SDC=[file join $constraints fhc_$mode.sdc] openroad -no_init -no_splash -exit\
+      -threads $threads $::env(FHC_FLOW_DIR)/eco_hold.tcl > [file join $::env(LOG_DIR) 5_3_eco_hold_$mode.log] 2>&1 &\n"
+    append script "${mode}_session=\$!\n"
+  }
+  append script {wait $func_session; func=$?; wait $shift_session; shift=$?; test $func -eq 0 && test $shift -eq 0}
+  set ::env(FHC_ECO_ODB) $odb
+  set ::env(FHC_ECO_SPEF) $spef
+  if {[catch {exec sh -c $script} message]} {
+    error "ECO: sign-off hold sessions failed ($message)"
+  }
+  foreach mode {func shift} {
+    set in [open [file join $::env(LOG_DIR) 5_3_eco_hold_$mode.log]]
+    set lines [regexp -all -inline -line {^sign-off hold .*$} [read $in]]
+    close $in
+    if {[llength $lines] != 2} {
+      error "ECO: the sign-off hold session of $mode gave [llength $lines] of its 2 lines"
+    }
+    foreach line $lines {
+      log $line
+    }
+  }
+}
+
 proc ::fhc_eco::summary {when} {
   set setup [worst max]
   set hold [worst min]
-  log [format "%-28s setup WNS %7.1f ps (%d endpoints), hold WNS %7.1f ps (%d endpoints)" $when \
+  log [format "%-28s setup WNS %7.1f ps (%d endpoints), implementation hold WNS %7.1f ps (%d endpoints)" $when \
     $setup [sta::endpoint_violation_count max] $hold [sta::endpoint_violation_count min]]
   return [list $setup $hold]
 }
@@ -201,7 +232,7 @@ proc ::fhc_eco::run {} {
   set out [open $report w]
   log "ECO on the routed database: setup margin $setup_margin ps at the slow corner, hold margin $hold_margin ps"
   log "timed under the implementation constraints, whose hold margins on the scan inputs (30 ps) and the SRAM\
-    clock pins (12 ps) sign-off does not have"
+    clock pins (12 ps) sign-off does not have, so their hold is no sign-off figure"
   set_propagated_clock [all_clocks]
   extract [file join $::env(RESULTS_DIR) 5_2_route.odb]
   summary "routed"
@@ -224,9 +255,10 @@ proc ::fhc_eco::run {} {
     log "setup: [sta::endpoint_violation_count max] endpoints still fail after the swaps; no further setup repair"
   }
   if {$hold < 0} {
-    log "hold: [sta::endpoint_violation_count min] endpoints fail at the fast corner; not repaired here"
+    log "hold: [sta::endpoint_violation_count min] endpoints within the implementation margins; not repaired here"
   }
   orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
+  signoff_hold $::env(RESULTS_DIR)/5_2_route_eco.odb
   close $out
 }
 
