@@ -332,7 +332,8 @@ The LEF abstract and the Liberty models are also committed under
 - GDS of the block
 - LEF abstract with the signal pins on their layers, the supply pins on M9,
   obstructions on M1 to M7 over the die and on M8 under each supply strap
-- Liberty models at SS and FF for the functional mode
+- Liberty models at SS and FF for the functional mode, a late and an early
+  model for each corner (section Timing models)
 - the final netlist, with ``scan_chains.txt``
 - SPEF at SS and FF
 - SDC for each mode (``func`` and ``shift``)
@@ -355,9 +356,12 @@ capacitance.
    * - LEF abstract
      - ``fhc_top.lef``
      - ``fhc_top.lef``
-   * - Liberty, SS and FF
-     - ``fhc_top_ss.lib``, ``fhc_top_ff.lib``
-     - ``fhc_top_ss.lib``, ``fhc_top_ff.lib``
+   * - Liberty, SS
+     - ``fhc_top_ss.lib``, ``fhc_top_ss_early.lib``
+     - ``fhc_top_ss.lib``, ``fhc_top_ss_early.lib``
+   * - Liberty, FF
+     - ``fhc_top_ff.lib``, ``fhc_top_ff_early.lib``
+     - ``fhc_top_ff.lib``, ``fhc_top_ff_early.lib``
    * - netlist and chain file
      - ``fhc_top.v``, ``scan_chains.txt``
      -
@@ -367,6 +371,79 @@ capacitance.
    * - SDC
      - ``fhc_func.sdc``, ``fhc_shift.sdc``
      -
+
+Timing models
+=============
+
+Each corner has two Liberty models of the cell ``fhc_top``. They have the
+same pins and the same setup and hold constraints, and differ in their
+clock-to-output arcs only.
+
+.. list-table:: Liberty models
+   :header-rows: 1
+   :widths: 26 22 22 30
+
+   * - File
+     - Library
+     - Read with
+     - Clock-to-output arcs
+   * - ``fhc_top_ss.lib``
+     - ``fhc_top_ss``
+     - ``read_liberty -max``
+     - latest arrival at SS
+   * - ``fhc_top_ss_early.lib``
+     - ``fhc_top_ss_early``
+     - ``read_liberty -min``
+     - earliest arrival at SS
+   * - ``fhc_top_ff.lib``
+     - ``fhc_top_ff``
+     - ``read_liberty -max``
+     - latest arrival at FF
+   * - ``fhc_top_ff_early.lib``
+     - ``fhc_top_ff_early``
+     - ``read_liberty -min``
+     - earliest arrival at FF
+
+The chip times the block one corner at a time, with both models of that
+corner loaded, for example at SS::
+
+   read_liberty -max views/fhc_top_ss.lib
+   read_liberty -min views/fhc_top_ss_early.lib
+
+OpenSTA then takes setup checks and late arrivals from the first and hold
+checks and early arrivals from the second. The clocks must be propagated,
+because with ideal clocks OpenSTA takes the model's clock tree delay off its
+clock-to-output arcs. The chip applies its own 5% on-chip variation to cell
+and net delays, as ``set_timing_derate -early 0.95`` and
+``set_timing_derate -late 1.05`` do, and so to the block's clock-to-output
+arcs as well. It must not derate the block's timing checks
+(``-cell_check``).
+
+The models are written for exactly that derate. Each clock-to-output table
+holds the block's latest or earliest arrival at each load of the table,
+timed without variation, so the chip's 5% gives the block's own late and
+early arrival, clock tree included. The setup and hold constraints of the
+inputs already hold the block's variation (late data against an early clock
+for setup, early data against a late clock for hold). Neither carries clock
+uncertainty, which the chip applies. The output pins carry no capacitance of
+their own, because the tables are indexed by the chip's load on the pin. The
+input constraints were taken with an ideal edge at the pin, as the outputs
+were with an ideal clock edge, so a slow edge from the chip's driver or
+clock tree lengthens the block's paths beyond the models. No port path
+begins or ends at an SRAM macro, so no model figure rests on the typical-only
+SRAM view.
+
+``make check-liberty-ss`` and ``make check-liberty-ff`` time an instance of
+the models exactly as above, with the sign-off uncertainty, 10 fF on every
+output and the port budgets of table Port budgets, and time the block flat
+from its final netlist and SPEF under the sign-off constraints with the same
+budgets. In both, the budgets count from the late and early mean arrival of
+the clock over the block's registers, as the chip's registers arrive when
+its tree balances the block's clock pin (section Clocks), and not from a
+register of the block, since the chip's registers share no clock path with
+the block's tree. The check fails where a port's setup or hold slack from
+the models is better than the flat one by more than 0.5 ps, or worse by
+more than 5 ps, and prints the worst port of each kind.
 
 Measured figures
 ================

@@ -1282,7 +1282,13 @@ whole block cannot share with it), so the step was taken out.
 parasitics from the global routes, and it stopped with RSZ-0074 in a trial.
 Setup misses left after the swaps are reported in the stage's report and
 not repaired further. The stage writes ``5_3_eco.rpt`` with the slack after
-each step and every swap.
+each step and every swap. Its hold figures are read under the implementation
+constraints, whose hold margins on the core scan inputs (30 ps) and the SRAM
+clock pins (12 ps) sign-off does not have, so the report ends with hold
+under the sign-off constraints of ``func`` and ``shift`` at SS and FF. Those
+are read in two sessions of their own on the written database
+(``flow/eco_hold.tcl``), on the stage's extraction and the flow's Liberty
+files.
 
 Scan and clock gating
 =====================
@@ -1421,6 +1427,11 @@ figures are in the run records in runs/.
      - no control output unknown
      - ``check-reset-x`` and ``check-reset-x-synth``
        (``scripts/reset_x.py``)
+   * - port setup and hold timed from the Liberty models against the flat
+       block
+     - at most 0.5 ps better and 5 ps worse than flat
+     - ``check-liberty-ss`` and ``check-liberty-ff``
+       (``scripts/liberty_block.tcl``, ``scripts/liberty_model.tcl``)
 
 Floorplan check
 ---------------
@@ -1505,3 +1516,32 @@ the minimum length (320 ns) and released together. ``s_axis_tready``,
 values during the reset, once it has reached them, and must never be
 unknown or floating after it. ``s_axis_tready`` must rise, and an APB read
 of the ID register must then return 0x46484308 without an error.
+
+Liberty models
+--------------
+
+``make views`` writes a late and an early model at each corner from the
+final database and SPEF, in one session of that corner
+(``flow/views_liberty.tcl``). The pins, pin capacitances and clock tree arcs
+are those of ``write_timing_model``. Every arc value is then measured on the
+block itself, with a zero delay at each port against its clock at the clock
+pin and no uncertainty. The setup and hold constraints are read with the
+sign-off derates, and the clock-to-output arrivals and slews at each load of
+the table without them, the latest into the late model and the earliest
+into the early one. Output pins get no capacitance of their own. The
+Dunlin FHC Integration Notes, section Timing models, say how the chip reads
+them.
+
+The check times the flat block under the functional sign-off constraints,
+without a driving cell and with 10 fF on every output, and takes each port's
+delays from those constraints. It then counts them from the late and early
+mean arrival of the port's clock over the registers that the constraints
+average, instead of from their reference register: inputs launch at the
+late mean for setup and at the early mean for hold, and outputs are captured
+at the early mean for setup and at the late mean for hold. The models are
+timed in a netlist of their own with the same clocks, uncertainty, load and
+delays, with propagated clocks and 5% derates on cell and net delays. Each
+port's setup and hold slack at each edge must come within 0.5 ps above and
+5 ps below the flat one. The check fails on a figure timed on one side only,
+on a port that either side lacks, on a constraint that it cannot parse and
+on a port whose worst path begins or ends at a macro.

@@ -81,21 +81,26 @@ check-network-overflow: | $(FHC_CHECKS)
 	FHC_ODB=$(FHC_GRT_ODB) $(FHC_OPENROAD) scripts/network_overflow.tcl > $(FHC_CHECKS)/$@.log 2>&1; \
 	  status=$$?; tail -1 $(FHC_CHECKS)/$@.log; exit $$status
 
-# The models that make views wrote are timed at their ports and compared with the flat block at the same corner;
-# the signoff command holds the committed copies equal to them.
+# The models that make views wrote are timed at their ports as the chip times them and compared with the flat
+# block at the same corner; the signoff command holds the committed copies equal to them. An empty early model
+# times the late one for both sides.
 FHC_LIBERTY_SS ?= $(FHC_VIEWS)/fhc_top_ss.lib
 FHC_LIBERTY_FF ?= $(FHC_VIEWS)/fhc_top_ff.lib
+FHC_EARLY_LIBERTY_SS ?= $(FHC_VIEWS)/fhc_top_ss_early.lib
+FHC_EARLY_LIBERTY_FF ?= $(FHC_VIEWS)/fhc_top_ff_early.lib
 
 check-liberty-ss: | $(FHC_CHECKS)
 	{ FHC_ODB=$(FHC_FINAL_ODB) FHC_SPEF=$(FHC_FINAL_SPEF) FHC_LIBS='$(FHC_SS_LIBS)' FHC_SDC=$(FHC_MODEL_SDC) \
 	    FHC_FIGURES=$(FHC_CHECKS)/liberty_ss_block.txt $(FHC_OPENROAD) scripts/liberty_block.tcl && \
-	  FHC_LIBERTY=$(FHC_LIBERTY_SS) FHC_FIGURES=$(FHC_CHECKS)/liberty_ss_block.txt FHC_CORNER=ss \
-	    FHC_WRAPPER=$(FHC_CHECKS)/liberty_ss_wrapper.v $(FHC_STA) scripts/liberty_model.tcl; } > $(FHC_CHECKS)/$@.log 2>&1; \
+	  FHC_LIBERTY=$(FHC_LIBERTY_SS) FHC_EARLY_LIBERTY=$(FHC_EARLY_LIBERTY_SS) \
+	    FHC_FIGURES=$(FHC_CHECKS)/liberty_ss_block.txt FHC_CORNER=ss FHC_WRAPPER=$(FHC_CHECKS)/liberty_ss_wrapper.v \
+	    $(FHC_STA) scripts/liberty_model.tcl; } > $(FHC_CHECKS)/$@.log 2>&1; \
 	  status=$$?; tail -1 $(FHC_CHECKS)/$@.log; exit $$status
 
 check-liberty-ff: | $(FHC_CHECKS)
 	{ FHC_ODB=$(FHC_FINAL_ODB) FHC_SPEF=$(FHC_FINAL_SPEF) FHC_LIBS='$(FHC_FF_LIBS)' FHC_SDC=$(FHC_MODEL_SDC) \
 	    FHC_FIGURES=$(FHC_CHECKS)/liberty_ff_block.txt $(FHC_OPENROAD) scripts/liberty_block.tcl && \
-	  FHC_LIBERTY=$(FHC_LIBERTY_FF) FHC_FIGURES=$(FHC_CHECKS)/liberty_ff_block.txt FHC_CORNER=ff \
-	    FHC_WRAPPER=$(FHC_CHECKS)/liberty_ff_wrapper.v $(FHC_STA) scripts/liberty_model.tcl; } > $(FHC_CHECKS)/$@.log 2>&1; \
+	  FHC_LIBERTY=$(FHC_LIBERTY_FF) FHC_EARLY_LIBERTY=$(FHC_EARLY_LIBERTY_FF) \
+	    FHC_FIGURES=$(FHC_CHECKS)/liberty_ff_block.txt FHC_CORNER=ff FHC_WRAPPER=$(FHC_CHECKS)/liberty_ff_wrapper.v \
+	    $(FHC_STA) scripts/liberty_model.tcl; } > $(FHC_CHECKS)/$@.log 2>&1; \
 	  status=$$?; tail -1 $(FHC_CHECKS)/$@.log; exit $$status

@@ -4,8 +4,9 @@
 FHC_VIEWS = build/views
 FHC_VIEWS_WORK = $(FHC_VIEWS)/work
 FHC_MODEL_SDC = $(FHC_VIEWS_WORK)/fhc_func_model.sdc
-FHC_VIEW_FILES = $(addprefix $(FHC_VIEWS)/,fhc_top.gds fhc_top.lef fhc_top_ss.lib fhc_top_ff.lib fhc_top.v \
-  scan_chains.txt fhc_top_ss.spef fhc_top_ff.spef fhc_func.sdc fhc_shift.sdc)
+FHC_LIBERTY_FILES = $(addprefix $(FHC_VIEWS)/,fhc_top_ss.lib fhc_top_ss_early.lib fhc_top_ff.lib fhc_top_ff_early.lib)
+FHC_VIEW_FILES = $(addprefix $(FHC_VIEWS)/,fhc_top.gds fhc_top.lef fhc_top.v scan_chains.txt fhc_top_ss.spef \
+  fhc_top_ff.spef fhc_func.sdc fhc_shift.sdc) $(FHC_LIBERTY_FILES)
 
 .PHONY: views views-update
 
@@ -46,12 +47,18 @@ $(FHC_MODEL_SDC): constraints/fhc_func.sdc | $(FHC_VIEWS_WORK)
 # the Liberty checks of flow/signoff.mk time the flat block from the same constraints
 check-liberty-ss check-liberty-ff: $(FHC_MODEL_SDC)
 
-$(FHC_VIEWS)/fhc_top_ss.lib: FHC_CORNER_LIBS = $(FHC_SS_LIBS)
-$(FHC_VIEWS)/fhc_top_ff.lib: FHC_CORNER_LIBS = $(FHC_FF_LIBS)
-$(FHC_VIEWS)/fhc_top_%.lib: $(FHC_FINAL_ODB) $(FHC_FINAL_SPEF) $(FHC_MODEL_SDC) flow/views_liberty.tcl | $(FHC_VIEWS_WORK)
-	FHC_ODB=$(FHC_FINAL_ODB) FHC_SPEF=$(FHC_FINAL_SPEF) FHC_LIBS='$(FHC_CORNER_LIBS)' FHC_CORNER=$* \
-	  FHC_SDC=$(FHC_MODEL_SDC) FHC_LIBERTY=$@ $(FHC_OPENROAD) flow/views_liberty.tcl > $(FHC_VIEWS_WORK)/liberty_$*.log 2>&1 \
-	  || { rm -f $@; tail -20 $(FHC_VIEWS_WORK)/liberty_$*.log; exit 1; }
+# A late and an early model for each corner, written in one session of that corner.
+define fhc_liberty_rule
+$(FHC_VIEWS)/fhc_top_$(1).lib $(FHC_VIEWS)/fhc_top_$(1)_early.lib &: $(FHC_FINAL_ODB) $(FHC_FINAL_SPEF) $(FHC_MODEL_SDC) \
+  flow/views_liberty.tcl | $(FHC_VIEWS_WORK)
+	FHC_ODB=$(FHC_FINAL_ODB) FHC_SPEF=$(FHC_FINAL_SPEF) FHC_LIBS='$(2)' FHC_CORNER=$(1) FHC_SDC=$(FHC_MODEL_SDC) \
+	  FHC_LIBERTY=$(FHC_VIEWS)/fhc_top_$(1).lib FHC_EARLY_LIBERTY=$(FHC_VIEWS)/fhc_top_$(1)_early.lib \
+	  $(FHC_OPENROAD) flow/views_liberty.tcl > $(FHC_VIEWS_WORK)/liberty_$(1).log 2>&1 \
+	  || { rm -f $(FHC_VIEWS)/fhc_top_$(1).lib $(FHC_VIEWS)/fhc_top_$(1)_early.lib; \
+	  tail -20 $(FHC_VIEWS_WORK)/liberty_$(1).log; exit 1; }
+endef
+$(eval $(call fhc_liberty_rule,ss,$(FHC_SS_LIBS)))
+$(eval $(call fhc_liberty_rule,ff,$(FHC_FF_LIBS)))
 
 # constraints for the integrator
 $(FHC_VIEWS)/fhc_%.sdc: constraints/fhc_%.sdc $(FHC_FINAL_ODB) $(FHC_FINAL_SPEF) flow/views_sdc.tcl | $(FHC_VIEWS_WORK)
@@ -59,6 +66,6 @@ $(FHC_VIEWS)/fhc_%.sdc: constraints/fhc_%.sdc $(FHC_FINAL_ODB) $(FHC_FINAL_SPEF)
 	  $(FHC_OPENROAD) flow/views_sdc.tcl > $(FHC_VIEWS_WORK)/sdc_$*.log 2>&1 \
 	  || { rm -f $@; tail -20 $(FHC_VIEWS_WORK)/sdc_$*.log; exit 1; }
 
-views-update: $(FHC_VIEWS)/fhc_top.lef $(FHC_VIEWS)/fhc_top_ss.lib $(FHC_VIEWS)/fhc_top_ff.lib
+views-update: $(FHC_VIEWS)/fhc_top.lef $(FHC_LIBERTY_FILES)
 	mkdir -p views
 	cp $^ views/

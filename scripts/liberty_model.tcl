@@ -1,19 +1,18 @@
-# FHC_LIBERTY: the model to check
-# FHC_FIGURES: the flat block's slacks at the same corner, from scripts/liberty_block.tcl
+# FHC_LIBERTY: the late model to check, read with -max
+# FHC_EARLY_LIBERTY: the early model, read with -min (empty: the late model serves both)
+# FHC_FIGURES: the flat block's budgets and slacks at the same corner, from scripts/liberty_block.tcl
 # FHC_WRAPPER: the netlist to write around the model
 # FHC_CORNER: the corner's name in the verdict
 
-# The clock-to-output tables are the output buffer's own table, moved to the block's arrival and read at the
-# lumped load, where the block sees the extracted RC of the output net. At 10 fF that leaves up to a few ps.
-set tolerance 5.0
-
-proc figure {kind period slack} {
-  switch -- $kind {
-    setup - late_output { return [expr {$period - $slack}] }
-    hold { return [expr {-$slack}] }
-    early_output { return $slack }
-  }
-}
+# The models are timed as the integration notes tell the chip to: one read for the late and one for the early
+# side, propagated clocks, the chip's 5% variation on cell and net delays (so on the models' delay arcs) and
+# none on timing checks, and the sign-off uncertainty. The port budgets count from the late and early mean
+# register arrival, as in the flat timing. A model may be optimistic by 0.5 ps at most and pessimistic by 5 ps
+# at most.
+set optimistic_limit 0.5
+set pessimistic_limit 5.0
+set chip_early_derate 0.95
+set chip_late_derate 1.05
 
 try {
   set corner $::env(FHC_CORNER)
@@ -27,7 +26,7 @@ try {
     if {$line eq ""} continue
     switch -- [lindex $line 0] {
       load { set load [lindex $line 1] }
-      clock { dict set clocks [lindex $line 1] [lrange $line 2 3] }
+      clock { dict set clocks [lindex $line 1] [lrange $line 2 7] }
       port { dict set ports [lindex $line 1] [lrange $line 2 end] }
       default { error "unparsed line in $::env(FHC_FIGURES): $line" }
     }
@@ -37,12 +36,18 @@ try {
     error "$::env(FHC_FIGURES) holds no load, clock or port"
   }
 
-  # the model, in a netlist of its own
-  read_liberty $::env(FHC_LIBERTY)
-  set cell [get_lib_cells -quiet */fhc_top]
-  if {[llength $cell] != 1} {
-    error "$::env(FHC_LIBERTY) holds no cell fhc_top"
+  # the models, in a netlist of their own
+  if {$::env(FHC_EARLY_LIBERTY) eq ""} {
+    read_liberty $::env(FHC_LIBERTY)
+  } else {
+    read_liberty -max $::env(FHC_LIBERTY)
+    read_liberty -min $::env(FHC_EARLY_LIBERTY)
   }
+  set cells [get_lib_cells -quiet */fhc_top]
+  if {[llength $cells] != ($::env(FHC_EARLY_LIBERTY) eq "" ? 1 : 2)} {
+    error "the models hold [llength $cells] cells fhc_top"
+  }
+  set cell [lindex $cells 0]
   set declarations {}
   set connections {}
   set names {}
@@ -101,65 +106,87 @@ try {
     error [join [lrange $failures 0 4] {; }]
   }
 
-  # the flat block's boundary conditions
+  # the chip's view of the block
   # With ideal clocks OpenSTA takes the model's clock tree delay off its arcs, as for a chip whose tree is
   # still to be built, so the clocks are propagated, as in the chip after its tree.
   dict for {clock values} $clocks {
-    lassign $values source period
+    lassign $values source period late early setup hold
     create_clock -name $clock -period $period [get_ports $source]
+    set_clock_uncertainty -setup $setup [get_clocks $clock]
+    set_clock_uncertainty -hold $hold [get_clocks $clock]
   }
   set_propagated_clock [all_clocks]
+  set_timing_derate -early $chip_early_derate
+  set_timing_derate -late $chip_late_derate
   set_load $load [all_outputs]
   dict for {name values} $ports {
-    lassign $values direction clock
+    lassign $values direction clock maximum minimum
     set port [get_ports $name]
-    set timed [expr {$clock eq "" ? [dict keys $clocks] : [list $clock]}]
-    foreach clock $timed {
-      if {$direction eq "input"} {
-        set_input_delay 0 -clock $clock -add_delay $port
-      } else {
-        set_output_delay 0 -clock $clock -add_delay $port
+    if {$clock eq ""} {
+      foreach clock [dict keys $clocks] {
+        if {$direction eq "input"} {
+          set_input_delay 0 -clock $clock -add_delay $port
+        } else {
+          set_output_delay 0 -clock $clock -add_delay $port
+        }
       }
+      continue
+    }
+    lassign [lrange [dict get $clocks $clock] 2 3] late early
+    if {$direction eq "input"} {
+      set_input_delay -max [expr {$maximum + $late}] -clock $clock $port
+      set_input_delay -min [expr {$minimum + $early}] -clock $clock $port
+    } else {
+      set_output_delay -max [expr {$maximum - $early}] -clock $clock $port
+      set_output_delay -min [expr {$minimum - $late}] -clock $clock $port
     }
   }
 
-  # comparison
-  # The model states one clock-to-output arc, the latest arrival, which serves hold too, so the block's
-  # earliest arrival is printed against it and not judged.
-  set kinds(input) {setup rise setup fall hold rise hold fall}
-  set kinds(output) {late_output rise late_output fall early_output rise early_output fall}
+  # comparison, by kind and by port group
   set properties {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
-  set worst {}
-  set largest {}
-  set counted {}
+  set checks {setup rise setup fall hold rise hold fall}
+  set summary {}
+  set groups {}
   set untimed 0
   foreach {name values} $ports {
-    lassign $values direction clock
-    set flat_slacks [lrange $values 2 5]
-    set period [expr {$clock eq "" ? 0.0 : [lindex [dict get $clocks $clock] 1]}]
+    lassign $values direction clock maximum minimum
+    set flat_slacks [lindex $values 5]
     set port [get_ports $name]
-    foreach {kind edge} $kinds($direction) property $properties flat_slack $flat_slacks {
-      set model_slack [get_property $port $property]
-      if {$flat_slack eq "INF" && $model_slack eq "INF"} {
+    set group "[regsub {\[\d+\]$} $name {}] ($direction)"
+    foreach {check edge} $checks property $properties flat $flat_slacks {
+      set model [get_property $port $property]
+      if {$flat eq "INF" && $model eq "INF"} {
         incr untimed
         continue
       }
-      if {$flat_slack eq "INF" || $model_slack eq "INF"} {
-        lappend failures "$kind $edge of $name is timed in [expr {$flat_slack eq "INF" ? "the model" : "the block"}] only"
+      if {$flat eq "INF" || $model eq "INF"} {
+        lappend failures "$check $edge of $name is timed in [expr {$flat eq "INF" ? "the model" : "the block"}] only"
         continue
       }
-      set flat [figure $kind $period $flat_slack]
-      set model [figure $kind $period $model_slack]
+      set kind "$direction $check"
       set difference [expr {$model - $flat}]
-      if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-        dict set worst $kind [list $difference "$name $edge"]
+      set where "$name $edge"
+      if {![dict exists $summary $kind]} {
+        dict set summary $kind [list 0 $flat $where $model $where $difference $where $difference $where]
       }
-      if {![dict exists $largest $kind] || $flat > [lindex [dict get $largest $kind] 0]} {
-        dict set largest $kind [list $flat "$name $edge"]
-      }
-      dict set counted $kind $name 1
-      if {$kind ne "early_output" && abs($difference) > $tolerance} {
-        lappend failures [format "%s %s of %s: %.1f ps in the model, %.1f ps in the block" $kind $edge $name $model $flat]
+      lassign [dict get $summary $kind] count worst_flat flat_where worst_model model_where \
+        most_optimistic optimistic_where most_pessimistic pessimistic_where
+      if {$flat < $worst_flat} { lassign [list $flat $where] worst_flat flat_where }
+      if {$model < $worst_model} { lassign [list $model $where] worst_model model_where }
+      if {$difference > $most_optimistic} { lassign [list $difference $where] most_optimistic optimistic_where }
+      if {$difference < $most_pessimistic} { lassign [list $difference $where] most_pessimistic pessimistic_where }
+      dict set summary $kind [list [incr count] $worst_flat $flat_where $worst_model $model_where \
+        $most_optimistic $optimistic_where $most_pessimistic $pessimistic_where]
+      dict set groups $group $check flat [expr {[dict exists $groups $group $check flat] ? \
+        min($flat, [dict get $groups $group $check flat]) : $flat}]
+      dict set groups $group $check model [expr {[dict exists $groups $group $check model] ? \
+        min($model, [dict get $groups $group $check model]) : $model}]
+      if {$difference > $optimistic_limit} {
+        lappend failures [format "%s %s of %s: %.1f ps from the models, %.1f ps flat, optimistic by %.1f ps" \
+          $check $edge $name $model $flat $difference]
+      } elseif {$difference < -$pessimistic_limit} {
+        lappend failures [format "%s %s of %s: %.1f ps from the models, %.1f ps flat, pessimistic by %.1f ps" \
+          $check $edge $name $model $flat [expr {-$difference}]]
       }
     }
   }
@@ -168,25 +195,37 @@ try {
   exit 1
 }
 
-set labels {setup "setup" hold "hold" late_output "clock-to-output" early_output "clock-to-output, early"}
-puts [format "%-23s %5s %-36s %s" figure ports "largest in the block, ps" "worst model less block, ps"]
-dict for {kind label} $labels {
-  if {![dict exists $worst $kind]} {
-    lappend failures "no port has a $label figure"
+puts "slack in ps, models less flat (positive is optimistic)"
+puts [format "%-13s %5s  %-36s %-36s %-36s %s" check ports "worst flat" "worst from the models" \
+  "most optimistic" "most pessimistic"]
+foreach kind {{input setup} {input hold} {output setup} {output hold}} {
+  if {![dict exists $summary $kind]} {
+    lappend failures "no port has a $kind figure"
     continue
   }
-  lassign [dict get $largest $kind] flat where
-  lassign [dict get $worst $kind] difference worst_where
-  puts [format "%-23s %5d %8.2f %-27s %7.2f %s%s" $label [dict size [dict get $counted $kind]] $flat $where \
-    $difference $worst_where [expr {$kind eq "early_output" ? " (not judged)" : ""}]]
+  lassign [dict get $summary $kind] count worst_flat flat_where worst_model model_where \
+    most_optimistic optimistic_where most_pessimistic pessimistic_where
+  puts [format "%-13s %5d  %8.1f %-27s %8.1f %-27s %+7.1f %-28s %+7.1f %s" $kind $count $worst_flat $flat_where \
+    $worst_model $model_where $most_optimistic $optimistic_where $most_pessimistic $pessimistic_where]
 }
 puts "$untimed figures untimed in both (constant or false paths)"
+puts "worst slack by port group, flat and from the models, ps"
+dict for {group checks} $groups {
+  set line [format "  %-30s" $group]
+  foreach check {setup hold} {
+    if {[dict exists $checks $check]} {
+      append line [format "  %s %9.1f %9.1f" $check [dict get $checks $check flat] [dict get $checks $check model]]
+    }
+  }
+  puts $line
+}
 foreach failure [lrange $failures 0 19] {
   puts "  $failure"
 }
 if {[llength $failures]} {
-  puts [format "FAIL liberty %s: %d of its figures differ from the block by more than %.1f ps" $corner [llength $failures] $tolerance]
+  puts [format "FAIL liberty %s: %d figures from the models are optimistic by more than %.1f ps or pessimistic by more than %.1f ps" \
+    $corner [llength $failures] $optimistic_limit $pessimistic_limit]
   exit 1
 }
-puts [format "PASS liberty %s: setup, hold and clock-to-output of %d ports within %.1f ps of the block" $corner \
-  [dict size $ports] $tolerance]
+puts [format "PASS liberty %s: setup and hold of %d ports from the models within +%.1f and -%.1f ps of the flat block" \
+  $corner [dict size $ports] $optimistic_limit $pessimistic_limit]

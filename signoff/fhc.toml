@@ -91,9 +91,23 @@ reason = "held stable while the request or acknowledge that qualifies them is hi
 
 # hand-off models, written by make views and copied to views/ by make views-update
 [[rebuilt]]
-committed = "views/*.lef"
-built = "build/views/*.lef"
+committed = "views/fhc_top.lef"
+built = "build/views/fhc_top.lef"
+
+# late models, read by the chip with read_liberty -max
+[[rebuilt]]
+committed = "views/fhc_top_ss.lib"
+built = "build/views/fhc_top_ss.lib"
 
 [[rebuilt]]
-committed = "views/*.lib"
-built = "build/views/*.lib"
+committed = "views/fhc_top_ff.lib"
+built = "build/views/fhc_top_ff.lib"
+
+# early models, read by the chip with read_liberty -min
+[[rebuilt]]
+committed = "views/fhc_top_ss_early.lib"
+built = "build/views/fhc_top_ss_early.lib"
+
+[[rebuilt]]
+committed = "views/fhc_top_ff_early.lib"
+built = "build/views/fhc_top_ff_early.lib"
