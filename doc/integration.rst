@@ -457,7 +457,11 @@ and the project checks, on extracted parasitics. Its pins, LEF abstract and
 chains equal those of runs full-11 and full-13. Run full-16, ``make
 signoff`` from a clean clone of 250d14a, rebuilt the same netlist, DEF,
 parasitics and views and ended SIGNOFF PASS with every project check
-passing, so every figure below holds for it as well.
+passing, so every figure below holds for it as well. Run full-17, ``make
+signoff`` from a clean clone of 1bd32c2, rebuilt full-16's block again with
+the late and early Liberty models of section Timing models, and release 1.3
+is the release run on its build (the run record Release 1.3). The figures
+of the Liberty check come from run full-17.
 
 .. list-table:: Pin extents (run full-15, pin centres)
    :header-rows: 1
@@ -556,7 +560,7 @@ passing, so every figure below holds for it as well.
 The ``clk`` tree has 17,503 sinks (17,496 register clock pins and the 7 SRAM
 clock pins) and the ``pclk`` tree 93.
 
-.. list-table:: Clock arrival that the port budgets count from (run full-15)
+.. list-table:: Clock arrival that the port budgets count from (run full-15; the late and early means from the Liberty check of run full-17)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -582,38 +586,78 @@ clock pins) and the ``pclk`` tree 93.
      - 2.4 ps
      - 2.4 ps
      - 2.4 ps
+   * - ``clk``, late and early mean over the same registers, with an
+       ideal edge at the pin (the Liberty check's and the chip's budgets)
+     - 299.5, 258.6 ps
+     -
+     - 220.7, 190.9 ps
+   * - ``pclk``, late and early mean, with an ideal edge at the pin
+     - 62.7, 52.4 ps
+     -
+     - 42.4, 35.7 ps
 
-.. list-table:: Port slack (run full-15, functional mode)
+.. list-table:: Port slack (functional mode; sign-off from run full-15, the rest from the Liberty check of run full-17)
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 32 17 17 17 17
 
    * - Paths
-     - Setup at SS
-     - Hold at FF
+     - Setup at SS, sign-off
+     - Hold at FF, sign-off
+     - Hold at FF, flat at the chip's budgets
+     - Hold at FF from the models
    * - ``s_axis_*`` inputs to the ingress registers
      - +113.3 ps
      - +7.4 ps
+     - +6.5 ps
+     - +6.5 ps
    * - ``m_axis_tready`` to the egress clock gate and skid registers
      - +32.8 ps
      - +52.4 ps
+     - +49.2 ps
+     - +49.2 ps
    * - registers to ``s_axis_tready`` and ``m_axis_*``
      - +166.8 ps
      - +55.6 ps
+     - +23.8 ps
+     - +23.8 ps
    * - APB inputs
      - +5,754.5 ps
      - +8.4 ps
+     - +4.6 ps
+     - +4.6 ps
    * - APB outputs
      - +5,758.5 ps
      - +63.5 ps
+     - +51.8 ps
+     - +51.8 ps
    * - ``scan_in`` to the first flop of each chain
      - +66.9 ps
      - +18.7 ps
+     - +17.2 ps
+     - +17.2 ps
    * - last flop of each chain to ``scan_out``
      - +184.8 ps
      - +70.7 ps
+     - +40.1 ps
+     - +40.1 ps
    * - ``rst_n`` and ``presetn`` to their synchronizers, against the bound
      - +486.9 ps, +9,803.3 ps
      -
+     -
+     -
+
+The two right-hand columns are the Liberty check's (section Timing models),
+which differ from sign-off in three ways. Its inputs have an ideal edge and
+no driving cell. Its budgets count from the late and early mean register
+arrival of table Clock arrival, not from the reference register. And it
+captures each output at the early mean for setup and at the late mean for
+hold, as the chip's own registers are timed. Sign-off times an output's
+delay against the reference register's arrival on the side of the check, the
+late one for setup and the early one for hold, which gives the outputs
+41.2 ps more slack at SS and 29.8 ps more at FF in both checks than the
+check does (measured on run full-16's build with both forms of the
+budgets). The figures that the chip reads from the models equal the flat
+ones within 0.05 ps on every port.
 
 .. list-table:: Sign-off timing of the block (run full-15)
    :header-rows: 1
@@ -666,7 +710,8 @@ Not run or checked
   fed, clocked or timed together, and no chip-level tree, drop or timing
   with the chip's grid and wiring has been computed.
 - The views have not been used in a timing or routing run outside the
-  block.
+  block, apart from the Liberty check's netlist of one instance of the
+  models.
 - The SRAM models are typical only (section SRAM models).
 - The DRC deck ran on a sample of the die's windows, and markers of rules
   that stock blocks also break were not judged.
@@ -685,6 +730,11 @@ Not run or checked
 - Hold at FF has 4.1 ps of margin at a scan chain hop in the ingress
   window, and 19.7 ps at the worst SRAM input, which rests on the typical
   SRAM model (table Sign-off timing).
-- The Liberty models carry the latest clock-to-output arc only, so hold
-  timed from them at the chip is optimistic by the block's spread of early
-  and late arrival (up to 22.6 ps at SS on run full-10's block).
+- The Liberty models hold for a chip that derates cell and net delays by
+  5% and no timing checks. Their input constraints were taken with an ideal
+  edge at the pin, and the check loads every output with 10 fF only, so
+  other loads rest on the tables' interpolation between measured points.
+- Sign-off times the output ports against the reference register's arrival
+  on the side of the check, which gives them 41.2 ps (SS) and 29.8 ps (FF)
+  more slack than a capture at the early mean for setup and the late mean
+  for hold, as the chip's registers are timed (table Port slack).

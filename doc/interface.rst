@@ -512,11 +512,11 @@ Clock arrival at the port registers
 The stream port budgets (400 ps input delay and 445 ps output delay on
 ``clk``) and the APB budgets (4 ns each way on ``pclk``) hold relative to the
 mean arrival of the clock at the block's port registers, not to the clock
-pin. That arrival is about 300 ps after ``clk`` at its pin (planned, to be
-replaced by the measured figure). At chip level, either the fabric's
-registers on the two streams are clocked with the same arrival, or the
-ports are timed from the block's Liberty model, whose arcs include the
-arrival.
+pin. The Dunlin FHC Integration Notes give that arrival at each corner
+(table Clock arrival). At chip level, either the fabric's registers on the
+two streams are clocked with the same arrival, or the ports are timed from
+the block's Liberty models, whose arcs include the arrival (Integration
+Notes, section Timing models).
 
 Pins and supplies
 -----------------

@@ -10,22 +10,27 @@ header leaves corrected. It is implemented flat on ASAP7 at 1.125 GHz with seven
 APB3. The Dunlin FHC Specification, Interface document, Integration Notes and Design Review are in `doc/`,
 and the bit-exact reference model in `model/`.
 
-<img src="runs/images/final_full15.png" alt="routed layout of runs full-15 and full-16 (equal layouts)" width="480">
+<img src="runs/images/final_full15.png" alt="routed layout of runs full-15, full-16 and full-17 (equal layouts)" width="480">
 
 ## Status
 
-The current block is closed by run full-16: `make signoff SIGNOFF_ARGS=--record THREADS=8` from a clean clone
-of 250d14a ended SIGNOFF PASS (28 passed) with every project check passing and exit status 0 (record
-`runs/closure.rst`, section Run full-16). Its flow inputs equal those of 62f9515, which adds hold margins on the
-scan inputs and the SRAM clock pins to the implementation constraints, and the flow repeated run full-15 exactly
-at 8 threads: netlist, DEF, SPEF, views and the `runs/signoff.csv` it wrote equal full-15's. Release 1.2 is
-`signoff run --release` at a499986 on full-15's build (SIGNOFF PASS, 29 passed, record 18 of 18), the same block;
-no release run was made on full-16's build.
+Release 1.3 is the current block: commit 1bd32c2, built by run full-17 (`make signoff
+SIGNOFF_ARGS=--record THREADS=8` from a clean clone of 1bd32c2, SIGNOFF PASS with every project check passing)
+and released by `signoff run signoff/fhc.toml --release` on that build (SIGNOFF PASS, 30 passed, its `record` check 18 of 18; run
+record `runs/release_1_3.rst`). It hands over a late and an early Liberty model at each corner, from which the chip reads
+setup and hold within 0.05 ps of the block's flat timing, and its ECO report gives hold under the sign-off
+constraints. The RTL, constraints and layout are those of release 1.2, and run full-17 rebuilt full-16's block
+byte for byte (netlists, DEF, routed and final databases, SPEF but its date line, views; the GDS but its
+time stamps).
 
-Release 1.1 (commit 0c2a317, the build of run full-13) was signed off under the release bars with the clock
-tree check at SS 1.5 ps over (351.5 ps).
+| Release | Commit | Build | Release run |
+|---|---|---|---|
+| 1.0 | 22dfc15 | run full-11 | SIGNOFF FAIL (26 passed; slack, clocks and electrical failed): not signed off |
+| 1.1 | 0c2a317 | run full-13 | SIGNOFF PASS, with the project's clock tree check at SS 1.5 ps over (351.5 ps) |
+| 1.2 | a499986 | run full-15 (full-16 rebuilt it equal from 250d14a) | SIGNOFF PASS, 29 passed |
+| 1.3 | 1bd32c2 | run full-17 | SIGNOFF PASS, 30 passed |
 
-| Target (requirements) | Measured in runs full-15 and full-16 (equal builds) | Met |
+| Target (requirements) | Measured in runs full-15, full-16 and full-17 (equal builds) | Met |
 |---|---|---|
 | Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 | yes |
 | About 50,000 placed cells (corrected to about 80,000) | 79,126 cells after routing and 7 SRAMs (77,591 synthesized) | as corrected |
@@ -44,7 +49,7 @@ tree check at SS 1.5 ps over (351.5 ps).
 | Routing, DRC, LVS | clean; no judged DRC marker | yes |
 | Static IR drop within 3% per rail | 1.96% (13.7 mV) on VDD, 1.50% on VSS | yes |
 | Mutants and coverage | 30 of 30 and 18 of 20 caught; 98.4% of lines, 96.9% of branches | yes |
-| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist and chains, SPEF, SDC by `make views`; Liberty within 5 ps of the block at 700 ports | yes |
+| Hand-off views | GDS, LEF, late and early Liberty at SS and FF, netlist and chains, SPEF, SDC by `make views`; setup and hold of 700 ports from the models within 0.05 ps of flat timing (limits +0.5 and -5 ps, run full-17) | yes |
 
 ## Tools
 
@@ -61,7 +66,7 @@ the project).
 |---|---|
 | `make test` | the CI test: model unit tests, the lane-count check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan chain check |
 | `make signoff` | the whole flow to GDS, `make views`, `signoff run signoff/fhc.toml` and every project check; fails if any failed (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make views` | the hand-off views of the routed block in `build/views/` (GDS, LEF, Liberty at SS and FF, netlist and `scan_chains.txt`, SPEF, SDC); `make views-update` copies the LEF and Liberty to `views/` |
+| `make views` | the hand-off views of the routed block in `build/views/` (GDS, LEF, a late and an early Liberty model at SS and at FF, netlist and `scan_chains.txt`, SPEF, SDC); `make views-update` copies the LEF and Liberty to `views/` |
 | `make own-checks` | the project checks alone on the built block, each logged in `build/checks/` |
 | `make clock-levels` | the `clk` tree's latency by level and quarter at SS and FF |
 | `make synth`, `make floorplan`, `make place`, `make gds` | the flow stages, under `build/flow` |
@@ -80,7 +85,7 @@ result is rebuilt from the committed files.
 | `model/` | reference model and its unit tests |
 | `constraints/` | `fhc_func.sdc` and `fhc_shift.sdc` for sign-off, `fhc_flow.sdc` for the flow |
 | `flow/`, `scripts/` | ORFS configuration, the project's hooks (scan, macros, pins, grid, clock gates, clock tree, ECO), the views, and the project's checks |
-| `views/` | the committed LEF abstract and Liberty models (written by `make views`) |
+| `views/` | the committed LEF abstract and Liberty models (written by `make views`; how the chip reads them is in the Integration Notes, section Timing models) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, design review |
