@@ -1315,11 +1315,15 @@ gate that reads a half reads the other on the same AND term (AND2, NAND2 or
 the AND pair of an AO21), so each half H is replaced by H | M, where M
 compares the bytes with 0x88A8. Every such use of H1 & H2 then gives
 (H1 | M) & (H2 | M) = (H1 & H2) | M, which is the patched RTL's tag rule.
-That is not yet enough: synthesis also built the EtherType select on bits
-where 0x8100 and 0x88A8 differ from the fact that a tag fixed those bits of
-bytes 12 and 13 (bit 7 as (tag & byte 16 bit) | byte 12 bit), and the
-script does not correct those gates yet (the sign-off configuration's
-pending list).
+That alone is not enough. Synthesis also built logic that the tag selects
+on the rule that a tag means bytes 12 and 13 hold 0x8100: release 1.3 forms
+bit 7 of the EtherType check as (tag & byte 16 bit 7) | byte 12 bit 7, which
+reads 1 behind 0x88A8. So while M is set, every gate outside the comparison
+whose registers the comparison also feeds reads bytes 12 and 13 as 0x8100,
+and a frame under 0x88A8 is then handled as the same frame under 0x8100,
+which is what the new tag rule asks for. Only the bits in which the two
+TPIDs differ (11, 8, 7, 5 and 3) need this. Their other loads, the copy of
+the header, keep the bits as they are.
 
 The ECO script (``eco/stag.tcl``) finds everything by query:
 
@@ -1336,10 +1340,22 @@ The ECO script (``eco/stag.tcl``) finds everything by query:
    four, the others to a NOR of up to three, and one AND joins the groups.
    An OR beside each half's driver takes the driver's output and M and
    drives the half's net with all its loads. The new cells are SLVT.
-4. Each new cell takes the nearest run of sites within 20 um where only
+4. For each load of a differing bit's literal outside the comparison, the
+   script follows the gates to the registers and macros that the load
+   reaches. A load that reaches only registers that the halves also reach
+   reads a forced copy of its literal instead: the literal OR M where the
+   literal is 1 under 0x8100, the literal AND NOT M where it is 0 (one
+   inverter of M serves them all). One copy serves the loads of one literal
+   net. The copies read M through a buffer beside it, so that M itself
+   drives only the two ORs and the buffer, and the path through the halves
+   keeps its speed. A load that reaches registers of both kinds, or none, stops the
+   script. In release 1.3 eight pins of seven gates of the EtherType check
+   read such copies of six literal nets, and the 40 other loads are the copy
+   of the header.
+5. Each new cell takes the nearest run of sites within 20 um where only
    fill and decap cells stand. Those cells are removed and listed, and no
    other cell moves.
-5. Global routing is started incrementally before the edits, with the
+6. Global routing is started incrementally before the edits, with the
    release's layer adjustments. The wires of every net with a new pin are
    removed, and so are those of the nets listed in ``eco/stag_reroute.txt``,
    on whose pins the detailed router stopped (DRT-1231) because its new pin
@@ -1349,19 +1365,19 @@ The ECO script (``eco/stag.tcl``) finds everything by query:
    with a short guide from each new pin to the nearest of them, and the
    new nets take the global router's guides. The detailed router then
    routes every net without wires.
-6. The OR adds its delay to every path through the comparison, so the
-   gates and buffers that read the halves take their SLVT twins, which
-   have the same footprint and pins. New nets that carry their driver's
+7. The OR adds its delay to every path through the comparison, so the
+   gates and buffers that read the halves, and the gates that read a forced
+   copy, take their SLVT twins, which have the same footprint and pins. New nets that carry their driver's
    name are renamed, since a SPEF reader takes their inner nodes for pins
    of that cell. Fill goes back into the sites left over (names
    ``ECO_FILLER_*``), and the placement and antenna checks run.
-7. The flow's final report and GDS steps write ``6_final.*`` from the
+8. The flow's final report and GDS steps write ``6_final.*`` from the
    result, as they did for the release. When the router stops on DRT-1231
    at a pin that the list does not hold, ``make eco`` adds it and runs the
    ECO again, up to four times, and names the pins it added.
 
-The ECO report (``eco_stag.rpt``) lists the halves, the literals, every
-new cell with its place and the cells it replaced, and the routed nets.
+The ECO report (``eco_stag.rpt``) lists the halves, the literals, the
+loads that read forced copies, every new cell with its place and the cells it replaced, and the routed nets.
 ``make eco-timing`` adds the setup and hold slack of the paths through the
 halves, and of the block, before and after, at SS and FF.
 

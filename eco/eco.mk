@@ -17,7 +17,7 @@ FHC_RELEASE_RESULTS = $(FHC_ROOT)/build/flow/results/asap7/fhc/base
 FHC_ECO_REPORT = $(FHC_ECO_REPORTS)/eco_stag.rpt
 FHC_ECO_NETS = $(FHC_ECO_RESULTS)/stag_nets.txt
 
-FHC_ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
+FHC_ECO_ORFS = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FHC_ROOT)/flow/config.mk \
   FHC_ROOT=$(FHC_ROOT) \
   WORK_HOME=$(FHC_ECO_WORK) \
@@ -50,8 +50,9 @@ eco-function: $(FHC_ECO_STAMP)
 # by their logic.
 FHC_ECO_SYNTH = $(FHC_ECO)/synth/fhc_top.v
 
+# The flow's synthesis rule names two files, which make would build twice at once under -j, so it runs alone.
 eco-synth: $(FHC_ECO_STAMP)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth FHC_WORK=$(FHC_ECO_WORK) FHC_VERILOG='$(FHC_ECO_VERILOG)'
+	$(MAKE) -j1 -f $(firstword $(MAKEFILE_LIST)) synth FHC_WORK=$(FHC_ECO_WORK) FHC_VERILOG='$(FHC_ECO_VERILOG)'
 	mkdir -p $(dir $(FHC_ECO_SYNTH))
 	sed -E 's/\b_([0-9]+)_\b/resynth_\1_/g' $(FHC_ECO_RESULTS)/1_2_yosys.v > $(FHC_ECO_SYNTH)
 

@@ -4,7 +4,8 @@
 # and 13 with 0x8100 as the AND of two halves, each an AND gate over some of the 16 bits. Every gate that reads
 # a half reads the other on the same AND term (AND2, NAND2, the AND pair of an AO21), so replacing each half H
 # by H | C, where C compares the same bytes with 0x88A8, turns every such use of H1 & H2 into
-# (H1 & H2) | C = (H1 | C) & (H2 | C). The script checks that condition before it edits anything.
+# (H1 & H2) | C = (H1 | C) & (H2 | C). The script checks that condition before it edits anything. Logic that
+# the tag selects and that reads bytes 12 and 13 besides the comparison reads them, while C holds, as 0x8100.
 #
 # FHC_ECO_START: release 1.3's final database; FHC_ECO_OUT: the database to write
 # FHC_ECO_GRT: the database after global routing; FHC_ECO_REROUTE: pins whose nets are routed again
@@ -283,6 +284,7 @@ set anchor [list [expr {([lindex $anchor_a 0] + [lindex $anchor_b 0]) / 2}] \
   [expr {([lindex $anchor_a 1] + [lindex $anchor_b 1]) / 2}]]
 
 set leaf [dict create]
+set compare_gates [dict create]
 set todo $halves
 set seen [dict create]
 while {[llength $todo]} {
@@ -299,6 +301,7 @@ while {[llength $todo]} {
     }
     continue
   }
+  dict set compare_gates [[[::stag::driver $net] getInst] getName] 1
   foreach iterm [[[::stag::driver $net] getInst] getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       lappend todo [$iterm getNet]
@@ -308,6 +311,100 @@ while {[llength $todo]} {
 if {[dict size $leaf] != 16} {
   ::stag::fail "the halves read literals of [dict size $leaf] of the 16 bits"
 }
+
+# Other loads of the field bits
+# Synthesis may build logic that the tag selects on the rule that a tag means bytes 12 and 13 hold 0x8100. In
+# run eco-1 the EtherType check of bit 7 was (tag & byte 16 bit 7) | byte 12 bit 7, which reads 1 behind 0x88A8,
+# so the frame's EtherType was misread. So while the 0x88A8 match is set, every gate outside the comparison
+# whose registers the comparison also feeds sees bytes 12 and 13 as 0x8100, and the frame is then handled as
+# the same frame under 0x8100, as the new tag rule asks. Only the bits in which the two TPIDs differ need it.
+# The other loads of those bits (the copy of the header) keep the bits as they are. A load that is a register
+# counts as itself. A load whose registers are of both kinds, or of none, stops the script.
+proc ::stag::is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isCore] || [string match *DFF* [$master getName]] || [string match SDF* [$master getName]]}]
+}
+
+# registers and macros that nets reach through gates only
+proc ::stag::fanout_registers {nets} {
+  set registers [dict create]
+  set seen [dict create]
+  set todo $nets
+  while {[llength $todo]} {
+    set net [lindex $todo end]
+    set todo [lrange $todo 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set registers [$inst getName] 1
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+set old_tpid 0x8100
+set differing [expr {$old_tpid ^ 0x88A8}]
+set compared [dict create]
+foreach name [::stag::fanout_registers [concat $tree_a $tree_b]] {
+  dict set compared $name 1
+}
+set forced [dict create]
+set kept 0
+dict for {name entry} $literal {
+  lassign $entry bit polarity
+  if {!(($differing >> $bit) & 1)} {
+    continue
+  }
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [::stag::is_buffer $inst] || [::stag::is_inverter $inst] ||
+        [dict exists $compare_gates [$inst getName]]} {
+      continue
+    }
+    if {[::stag::is_register $inst]} {
+      set registers [list [$inst getName]]
+    } else {
+      set outputs {}
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend outputs [$output getNet]
+        }
+      }
+      set registers [::stag::fanout_registers $outputs]
+    }
+    set inside [llength [lmap register $registers {expr {[dict exists $compared $register] ? 1 : [continue]}}]]
+    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {![llength $registers]} {
+      ::stag::fail "$pin reads bit $bit and reaches no register"
+    } elseif {$inside == [llength $registers]} {
+      dict lappend forced $name $iterm
+      ::stag::log "bit $bit: $pin ([[$inst getMaster] getName]) reaches $inside registers that the comparison\
+        feeds, so it reads the bit as under 0x8100 while 0x88A8 matches"
+    } elseif {$inside == 0} {
+      incr kept
+    } else {
+      ::stag::fail "$pin reads bit $bit and reaches $inside registers that the comparison feeds and\
+        [expr {[llength $registers] - $inside}] that it does not"
+    }
+  }
+}
+::stag::log "bits [join [lmap k {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0} {expr {(($differing >> $k) & 1) ? $k : [continue]}}] {, }]\
+  differ: [llength [concat {*}[dict values $forced]]] loads on [dict size $forced] nets read them as under 0x8100,\
+  $kept loads outside the comparison's registers keep them"
 
 set tpid 0x88A8
 set equal {}
@@ -393,6 +490,60 @@ foreach half $halves {
   lappend new_cells [::stag::cell half_$index OR2x2 [list A $inner B $match] $half]
   lappend edited_nets $half
   incr index
+}
+
+# Each load found above reads a copy of its bit: the bit AND NOT match where 0x8100 holds a 0 in the literal's
+# sense, the bit OR match where it holds a 1. One copy serves the loads of one literal net. The copies read
+# the match through a buffer beside it, so that the match drives only the two ORs and the buffer: with the
+# copies on the match itself, its load rose from 2 to 5 pins over about 18 um, and the path through the
+# halves to the tag flag's cone came out 9.9 ps short of setup at SS (run eco-2).
+set forced_targets {}
+set forced_readers {}
+set match_n NULL
+if {[dict size $forced]} {
+  set match_copy [::stag::net match_copy]
+  lappend new_cells [::stag::cell match_copy BUFx2 [list A $match] $match_copy]
+  lappend forced_targets match_copy $anchor
+}
+set index 0
+dict for {name iterms} $forced {
+  lassign [dict get $literal $name] bit polarity
+  set net [$block findNet $name]
+  set copy [::stag::net force_${index}]
+  if {(($old_tpid >> $bit) & 1) == $polarity} {
+    lappend new_cells [::stag::cell force_$index OR2x2 [list A $net B $match_copy] $copy]
+  } else {
+    if {$match_n eq "NULL"} {
+      set match_n [::stag::net match_n]
+      lappend new_cells [::stag::cell match_n INVx1 [list A $match_copy] $match_n]
+    }
+    lappend new_cells [::stag::cell force_$index AND2x2 [list A $net B $match_n] $copy]
+  }
+  set xs 0
+  set ys 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $copy
+    lassign [[$iterm getInst] getLocation] x y
+    incr xs $x
+    incr ys $y
+    lappend forced_readers [$iterm getInst]
+  }
+  lappend forced_targets force_$index [list [expr {$xs / [llength $iterms]}] [expr {$ys / [llength $iterms]}]]
+  incr index
+}
+if {$match_n ne "NULL"} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach {name target} $forced_targets {
+    if {[string match AND2* [[[$block findInst $::stag::prefix$name] getMaster] getName]]} {
+      incr xs [lindex $target 0]
+      incr ys [lindex $target 1]
+      incr count
+    }
+  }
+  lappend forced_targets match_n [list [expr {$xs / $count}] [expr {$ys / $count}]]
 }
 ::stag::log "[llength $new_cells] cells added: [join [lmap inst $new_cells {$inst getName}] {, }]"
 
@@ -499,6 +650,7 @@ set targets [list half_0 $anchor_a half_1 $anchor_b match $anchor]
 for {set index 0} {$index < [llength $terms]} {incr index} {
   lappend targets term_$index $anchor
 }
+lappend targets {*}$forced_targets
 foreach {name target} $targets {
   lappend removed_fill {*}[::stag::place [$block findInst $::stag::prefix$name] $target]
 }
@@ -649,7 +801,8 @@ detailed_route -output_drc [file rootname $::env(FHC_ECO_REPORT)]_drc.rpt -drout
 
 # The OR in front of each half adds its delay to every path through the comparison, which left the tag flag's
 # cone 3.9 ps short of setup at SS in run eco-1. So every gate and buffer that reads a half takes its SLVT
-# twin, which has the same footprint and pins, as the flow's ECO stage does.
+# twin, which has the same footprint and pins, as the flow's ECO stage does. So do the gates that read a
+# field bit through its forced copy, behind which the copy's gate stands.
 set readers [dict create]
 foreach net [concat $tree_a $tree_b] {
   foreach iterm [$net getITerms] {
@@ -657,6 +810,9 @@ foreach net [concat $tree_a $tree_b] {
       dict set readers [[$iterm getInst] getName] [$iterm getInst]
     }
   }
+}
+foreach inst $forced_readers {
+  dict set readers [$inst getName] $inst
 }
 set swapped 0
 dict for {name inst} $readers {
@@ -666,7 +822,7 @@ dict for {name inst} $readers {
     incr swapped
   }
 }
-::stag::log "$swapped of the [dict size $readers] cells that read the halves take their SLVT twins"
+::stag::log "$swapped of the [dict size $readers] cells that read the halves or a forced bit take their SLVT twins"
 
 # fill, checks and the database
 filler_placement -prefix ECO_FILLER_ $::stag::fill_masters

@@ -25,8 +25,8 @@ FILL = ("FILLER", "DECAP", "TAPCELL")
 SUPPLIES = ("VDD", "VSS")
 PREFIX = "eco_stag_"
 METALS = ("M1", "M2", "M3", "M4")
-WINDOW_WIDTH = 12.0
-WINDOW_HEIGHT = 8.0
+WINDOW_WIDTH = 22.0
+WINDOW_HEIGHT = 9.0
 ZOOM_HEIGHT = 1.45
 WIDTH = 1280
 

@@ -21,10 +21,18 @@ FHC_OWN_CHECKS = check-scan-shift check-reset-x check-reset-x-synth check-clock-
 .PHONY: signoff signoff-command own-checks $(FHC_OWN_CHECKS)
 
 # Release 1.3's sign-off and the ECO of release 1.4 on its routed block (eco/eco.mk) run side by side once the
-# block is built. The views come first, since the command compares them with the committed ones. Every check
-# runs even when one before it fails, and the target fails if any did.
+# block is built. The patched RTL's synthesis, which has a work folder of its own, runs beside release 1.3's
+# flow, so that the ECO can start as soon as the block is built. Each of the two runs make without parallel
+# jobs, since the flow's synthesis rule names two files and would run twice at once under -j. The views come
+# first, since the command compares them with the committed ones. Every check runs even when one before it
+# fails, and the target fails if any did.
 .PHONY: signoff-release
-signoff: gds
+signoff:
+	@mkdir -p $(FHC_ECO); \
+	$(MAKE) --no-print-directory -j1 eco-synth > $(FHC_ECO)/eco-synth.log 2>&1 & synth=$$!; \
+	status=0; $(MAKE) --no-print-directory -j1 gds || status=1; \
+	wait $$synth || { echo "make signoff: the patched RTL's synthesis failed ($(FHC_ECO)/eco-synth.log)"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "make signoff: the block or the patched RTL's synthesis failed"; exit 1; fi
 	@$(MAKE) --no-print-directory -j2 -k signoff-release eco-signoff || { echo "make signoff: a check failed"; exit 1; }
 
 signoff-release:
