@@ -384,10 +384,13 @@ views are new, since cells and wires were added inside the block. ``make
 eco-views`` writes them into ``build/eco/views/`` by the same rules, and
 the LEF and Liberty models of release 1.4 are committed under
 ``views/stag/``. A chip that takes release 1.4 reads those files in place
-of the ones under ``views/``, which stay those of release 1.3. On run eco-1
-the LEF came out equal to release 1.3's, and the Liberty models passed the
-Liberty check at both corners. Release 1.4 is not yet signed off, and its
-views may still change (README, section Status).
+of the ones under ``views/``, which stay those of release 1.3. On runs
+eco-1 and eco-3 the LEF came out equal to release 1.3's, and the Liberty
+models passed the Liberty check at both corners. The models of eco-3 are
+byte for byte those of eco-1 (sign-off's ``rebuilt`` check compares them),
+as the ECO's cells lie on paths between registers only.
+Release 1.4 is not released yet, as its clean build from one commit has not
+been made, so its views may still change (README, section Status).
 
 Timing models
 =============

@@ -29,28 +29,28 @@ time stamps).
 | 1.1 | 0c2a317 | run full-13 | SIGNOFF PASS, with the project's clock tree check at SS 1.5 ps over (351.5 ps) |
 | 1.2 | a499986 | run full-15 (full-16 rebuilt it equal from 250d14a) | SIGNOFF PASS, 29 passed |
 | 1.3 | 1bd32c2 | run full-17 | SIGNOFF PASS, 30 passed |
-| 1.4 | not yet released | ECO run eco-1 on full-17's build (the clean build from one commit is not run yet) | not run |
+| 1.4 | not yet released | ECO run eco-3 on full-17's build (the clean build from one commit is not run yet) | not run |
 
 Release 1.4 adds the 802.1ad service tag: a frame whose bytes 12 and 13 hold 0x88A8 is decoded as tagged, as
 one with 0x8100 is (specification, section Headers). Nothing changes at the pins. It is made as an ECO on
 release 1.3's routed database (`eco/`, specification, section Service tag ECO), signed off under its own
-configuration, `signoff/fhc_stag.toml`, and its views are under `views/stag/`. Its ECO has run on run
-full-17's build (run eco-1, record `runs/eco_stag.rst`), where `signoff run signoff/fhc_stag.toml` gave
-SIGNOFF FAIL: the frozen items, timing, layout, decks and every ECO goal passed, and every project check on
-the ECO block passed, but `rtl` and `equiv` show that the ECO netlist's `u_parser.not_iq_q` differs from the
-patched RTL, and the bench cases added for it (EtherTypes one bit off 0xAEFE behind 0x88A8) fail on that
-netlist. Synthesis had built one EtherType select bit from the fact
-that a tag meant 0x8100, which the ECO does not correct yet (`signoff/pending`), so release 1.4 is not signed
-off. `make signoff` builds release 1.3 from the frozen RTL, constraints and flow scripts before it applies the
-ECO to a copy of its database; release 1.3 has not been built again since the ECO was added.
+configuration, `signoff/fhc_stag.toml`, and its views are under `views/stag/`. The ECO has run on run
+full-17's build. In run eco-1 `rtl` and `equiv` showed that synthesis had built the EtherType check on the
+rule that a tag meant 0x8100. The ECO now also makes the logic that the tag selects read bytes 12 and 13 as
+0x8100 while 0x88A8 matches. In run eco-3 (record `runs/eco_stag.rst`), `signoff run signoff/fhc_stag.toml
+--record` gave SIGNOFF PASS (30 passed; antenna, levels, faults and record not applicable), and every project check on the ECO block passed. Release 1.4 is not
+released: its clean build from one commit (`make signoff SIGNOFF_ARGS=--record`) and its release run have
+not been made. `make signoff` builds release 1.3 from the frozen RTL, constraints and flow scripts before it
+applies the ECO to a copy of its database. Release 1.3 has not been built again since the ECO was added, so
+whether `make signoff` still rebuilds it exactly has not been shown.
 
-| ECO (run eco-1, `signoff run signoff/fhc_stag.toml` and `make eco-timing`) | Goal | Release 1.3 | Release 1.4 |
+| ECO (run eco-3, `signoff run signoff/fhc_stag.toml` and `make eco-timing`) | Goal | Release 1.3 | Release 1.4 |
 |---|---|---|---|
-| Cells added | at most 50 | | 8 (SLVT: five literal groups, one AND5, two OR2) |
-| Cells moved or logic cells removed | none | | none (8 fill and decap cells gave way) |
-| Cells resized | | | 32 (the readers of the comparison to SLVT) |
-| Nets rerouted | at most 100 | | 76 |
-| Setup at SS, tag comparison's cone | met | +8.6 ps | +20.4 ps |
+| Cells added | at most 50 | | 16 (SLVT: five literal groups, one AND5 and two OR2 for the comparison; a buffer and an inverter of the match and six forced field bits for the EtherType check) |
+| Cells moved or logic cells removed | none | | none (21 fill and decap cells gave way) |
+| Cells resized | | | 39 (the readers of the comparison and of the forced bits, to SLVT) |
+| Nets rerouted | at most 100 | | 92 |
+| Setup at SS, tag comparison's cone | met | +8.6 ps | +18.9 ps |
 | Setup at SS, block | met | +5.9 ps | +5.9 ps |
 | Hold at FF, block | met | +4.1 ps | +4.1 ps |
 
@@ -89,7 +89,7 @@ the project).
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model unit tests, the lane-count check, `signoff run --only lock,design,bench,mutants,coverage`, the same command's `lock,design,bench` on the ECO configuration, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan chain check |
-| `make signoff` | release 1.3's flow to GDS, then side by side its `make views`, `signoff run signoff/fhc.toml` and project checks, and the ECO of release 1.4 (`make eco-signoff`); fails if any failed (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | release 1.3's flow to GDS with the patched RTL's synthesis beside it, then side by side its `make views`, `signoff run signoff/fhc.toml` and project checks, and the ECO of release 1.4 (`make eco-signoff`); fails if any failed (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
 | `make eco-signoff` | on a built release 1.3: the patched sources, their synthesis, the ECO (`make eco`), its timing report (`make eco-timing`), its views (`make eco-views`), `signoff run signoff/fhc_stag.toml` and the project checks on the ECO block, logged in `build/eco/checks/` |
 | `make eco-sources`, `make eco-function` | the patched RTL, model, bench and vectors in `build/eco/src`, and the ECO configuration's `lock,design,bench` |
 | `make eco-image` | the picture of the ECO cells and their wires, `runs/images/eco_stag.png` |
