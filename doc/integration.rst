@@ -384,13 +384,14 @@ views are new, since cells and wires were added inside the block. ``make
 eco-views`` writes them into ``build/eco/views/`` by the same rules, and
 the LEF and Liberty models of release 1.4 are committed under
 ``views/stag/``. A chip that takes release 1.4 reads those files in place
-of the ones under ``views/``, which stay those of release 1.3. On runs
-eco-1 and eco-3 the LEF came out equal to release 1.3's, and the Liberty
-models passed the Liberty check at both corners. The models of eco-3 are
-byte for byte those of eco-1 (sign-off's ``rebuilt`` check compares them),
-as the ECO's cells lie on paths between registers only.
-Release 1.4 is not released yet, as its clean build from one commit has not
-been made, so its views may still change (README, section Status).
+of the ones under ``views/``, which stay those of release 1.3. Against
+release 1.3's views, the LEF is equal, the Liberty models' cell area grows
+from 20,875.9 to 20,877.3 um2, and their timing figures differ by at most
+0.05 ps at either corner (run full-18, both builds compared line by line),
+since the rerouted wires and the ECO's cells lie inside the block.
+The views under ``views/stag/`` are those of run full-18, the build of
+release 1.4 (record Release 1.4: clean build and release run), which passed
+the Liberty check at both corners.
 
 Timing models
 =============

@@ -9,8 +9,9 @@ ECO). This record covers the ECO's development on run full-17's build, whose
 final database is release 1.3's: run eco-1 (the comparison alone), eco-2
 (with the EtherType check corrected) and eco-3 (the same, with the match
 buffered for the copies), whose block is the one described here unless a
-section names another run. The clean build of release 1.4 from one commit
-has not been run yet.
+section names another run. The clean build of release 1.4 from one commit,
+run full-18, gave the same ECO block and is recorded in Release 1.4: clean
+build and release run.
 
 .. image:: images/eco_stag.png
    :width: 640
@@ -417,8 +418,11 @@ block (``make eco-own-checks``) all passed:
    PASS liberty ss: setup and hold of 700 ports from the models within +0.5 and -5.0 ps of the flat block
    PASS liberty ff: setup and hold of 700 ports from the models within +0.5 and -5.0 ps of the flat block
 
-The views of eco-3 (``make eco-views``) are equal to those committed under
-``views/stag/`` from eco-1 (the ``rebuilt`` check, 5 of 5).
+The views of eco-3 (``make eco-views``) passed the ``rebuilt`` check (5 of
+5) against those committed under ``views/stag/`` from eco-1. That check takes
+Liberty figures within 1% as equal: the LEF is equal, and the Liberty
+models differ in the cell area and at SS in one clock tree arc by 0.002 ps
+(record Release 1.4: clean build and release run, section The ECO block).
 
 A sign-off run at -j 8 took 41 to 44 min, and the machine's used memory
 reached 26.3 GB in the second run alone and 26.5 GB in the first with the
@@ -429,20 +433,13 @@ ECO's router (36.1 GB), and ``make signoff`` keeps them in turn.
 Not run or left
 ---------------
 
-- The clean build of release 1.4 (``make signoff SIGNOFF_ARGS=--record``
-  from one commit) and its release run have not been made, and release 1.3
-  has not been built again since the ECO was added to ``make signoff``.
 - eco-3 ran the script before its last change, under which a load that is
   itself a register counts as itself. The query gives the same eight forced
-  loads and forty kept ones after the change (section The EtherType check);
-  the routed database after the change has not been made.
-- The ECO takes about 82 minutes at 8 threads, an hour of it in pin access
-  and detailed routing, because the router walks the whole die in each of
-  its first two passes. With the release's flow to GDS (3 h 37 min in run
-  full-17) and the three heavy steps in turn (the ECO, then the two
-  sign-off runs of about 40 min each), ``make signoff`` is expected to take
-  about 6 h 25 min, and the release run of the ECO configuration about 45
-  min more.
+  loads and forty kept ones after the change (section The EtherType check),
+  and run full-18 ran the changed script to the same routed block.
+- The ECO takes about 70 to 80 minutes at 8 threads, most of it in pin
+  access and detailed routing, because the router walks the whole die in
+  each of its first two passes.
 - The floorplan check reads a placed database and was not run on the ECO
   block. The outline check and the frozen items stand for it.
 - eco-2's routed block was not signed off; its setup miss at SS was found by

@@ -14,14 +14,23 @@ and the bit-exact reference model in `model/`.
 
 ## Status
 
-Release 1.3 is the current block: commit 1bd32c2, built by run full-17 (`make signoff
-SIGNOFF_ARGS=--record THREADS=8` from a clean clone of 1bd32c2, SIGNOFF PASS with every project check passing)
-and released by `signoff run signoff/fhc.toml --release` on that build (SIGNOFF PASS, 30 passed, its `record` check 18 of 18; run
-record `runs/release_1_3.rst`). It hands over a late and an early Liberty model at each corner, from which the chip reads
-setup and hold within 0.05 ps of the block's flat timing, and its ECO report gives hold under the sign-off
-constraints. The RTL, constraints and layout are those of release 1.2, and run full-17 rebuilt full-16's block
-byte for byte (netlists, DEF, routed and final databases, SPEF but its date line, views; the GDS but its
-time stamps).
+Release 1.4 is the current block: commit a018a5e, built by run full-18 (`make signoff
+SIGNOFF_ARGS=--record THREADS=8` from a clean clone of a018a5e: SIGNOFF PASS on `signoff/fhc.toml` and on
+`signoff/fhc_stag.toml`, every project check passing on both blocks, exit status 0) and released by
+`signoff run signoff/fhc_stag.toml --release` on that build (SIGNOFF PASS, 31 passed, its `record` check 18 of 18; run record `runs/release_1_4.rst`).
+It adds the 802.1ad service tag: a frame whose bytes 12 and 13 hold 0x88A8 is decoded as tagged, as one with
+0x8100 is (specification, section Headers). Nothing changes at the pins. It is made as an ECO on release 1.3's
+routed database (`eco/`, specification, section Service tag ECO; record `runs/eco_stag.rst`), signed off under
+its own configuration, `signoff/fhc_stag.toml`, and its LEF and Liberty models are under `views/stag/`
+(those of run full-18 from the commit after a018a5e; at a018a5e they were run eco-1's, within the `rebuilt`
+check's 1%: see the run record).
+
+Release 1.3 is still built, by the same `make signoff`: its flow runs first, from the frozen RTL, constraints
+and flow scripts, into `build/flow/`, where `signoff/fhc.toml` signs it off, and the ECO then works on a copy
+of its final database. Run full-18 rebuilt run full-17's block: the netlists, DEF, chains, views, SPEF (but its
+date line) and GDS (but its time stamps) are equal. The databases from global routing on are not byte for byte
+equal: 222 bytes differ in the routed and final databases, where five pin access points of one buffer master
+carry other numbers at the same positions. `make signoff` at commit 1bd32c2 gives release 1.3 alone.
 
 | Release | Commit | Build | Release run |
 |---|---|---|---|
@@ -29,22 +38,9 @@ time stamps).
 | 1.1 | 0c2a317 | run full-13 | SIGNOFF PASS, with the project's clock tree check at SS 1.5 ps over (351.5 ps) |
 | 1.2 | a499986 | run full-15 (full-16 rebuilt it equal from 250d14a) | SIGNOFF PASS, 29 passed |
 | 1.3 | 1bd32c2 | run full-17 | SIGNOFF PASS, 30 passed |
-| 1.4 | not yet released | ECO run eco-3 on full-17's build (the clean build from one commit is not run yet) | not run |
+| 1.4 | a018a5e | run full-18 (its ECO block equal to run eco-3's) | SIGNOFF PASS, 31 passed, on `signoff/fhc_stag.toml` |
 
-Release 1.4 adds the 802.1ad service tag: a frame whose bytes 12 and 13 hold 0x88A8 is decoded as tagged, as
-one with 0x8100 is (specification, section Headers). Nothing changes at the pins. It is made as an ECO on
-release 1.3's routed database (`eco/`, specification, section Service tag ECO), signed off under its own
-configuration, `signoff/fhc_stag.toml`, and its views are under `views/stag/`. The ECO has run on run
-full-17's build. In run eco-1 `rtl` and `equiv` showed that synthesis had built the EtherType check on the
-rule that a tag meant 0x8100. The ECO now also makes the logic that the tag selects read bytes 12 and 13 as
-0x8100 while 0x88A8 matches. In run eco-3 (record `runs/eco_stag.rst`), `signoff run signoff/fhc_stag.toml
---record` gave SIGNOFF PASS (30 passed; antenna, levels, faults and record not applicable), and every project check on the ECO block passed. Release 1.4 is not
-released: its clean build from one commit (`make signoff SIGNOFF_ARGS=--record`) and its release run have
-not been made. `make signoff` builds release 1.3 from the frozen RTL, constraints and flow scripts before it
-applies the ECO to a copy of its database. Release 1.3 has not been built again since the ECO was added, so
-whether `make signoff` still rebuilds it exactly has not been shown.
-
-| ECO (run eco-3, `signoff run signoff/fhc_stag.toml` and `make eco-timing`) | Goal | Release 1.3 | Release 1.4 |
+| ECO (run full-18, equal to run eco-3; `signoff run signoff/fhc_stag.toml` and `make eco-timing`) | Goal | Release 1.3 | Release 1.4 |
 |---|---|---|---|
 | Cells added | at most 50 | | 16 (SLVT: five literal groups, one AND5 and two OR2 for the comparison; a buffer and an inverter of the match and six forced field bits for the EtherType check) |
 | Cells moved or logic cells removed | none | | none (21 fill and decap cells gave way) |
