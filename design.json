@@ -63,7 +63,8 @@
       "+test=tables",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=stag"
     ]
   },
   "spec": "doc/specification.rst",

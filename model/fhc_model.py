@@ -14,6 +14,7 @@ MINIMUM_FRAME = 60
 PRB_VALUES = 24
 
 ETHERTYPE_VLAN = 0x8100
+ETHERTYPE_STAG = 0x88A8
 ETHERTYPE_ECPRI = 0xAEFE
 
 ACTION_PASS = 0
@@ -262,7 +263,8 @@ def process_frame(beats, tables):
     # frames that are not ecpri iq data
     if length < 14:
         return pass_through(frame, length)
-    header = 18 if int.from_bytes(frame[12:14], 'big') == ETHERTYPE_VLAN else 14
+    # a second tag of either kind is not decoded, so such a frame is not ecpri
+    header = 18 if int.from_bytes(frame[12:14], 'big') in (ETHERTYPE_VLAN, ETHERTYPE_STAG) else 14
     if length < header + 2:
         return pass_through(frame, length)
     if int.from_bytes(frame[header - 2:header], 'big') != ETHERTYPE_ECPRI or frame[header + 1] != 0:

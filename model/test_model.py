@@ -2,19 +2,19 @@ import random
 import unittest
 
 from model.fhc_model import (
-    ACTION_EXPAND, ACTION_PASS, ACTION_RECOMPRESS, ACTION_SPARE, ALL_KEEP, CAUSES, FLOW_ENTRIES,
-    METHOD_BFP, METHOD_NONE, SECTION_ENTRIES, Counters, Tables, compress_prb, decode_flow,
-    decode_section, decompress_prb, expand, output_beats, pack_fields, process_frame, read_prb,
-    significant_bits, unpack_fields, write_prb)
+    ACTION_EXPAND, ACTION_PASS, ACTION_RECOMPRESS, ACTION_SPARE, ALL_KEEP, CAUSES, ETHERTYPE_STAG,
+    ETHERTYPE_VLAN, FLOW_ENTRIES, METHOD_BFP, METHOD_NONE, SECTION_ENTRIES, Counters, Tables,
+    compress_prb, decode_flow, decode_section, decompress_prb, expand, output_beats, pack_fields,
+    process_frame, read_prb, significant_bits, unpack_fields, write_prb)
 
 FLOW_INDEX = 5
 BASE = 100
 
 
-def ethernet(vlan=False, ethertype=0xAEFE):
+def ethernet(vlan=False, ethertype=0xAEFE, tag=ETHERTYPE_VLAN):
     addresses = bytes(range(1, 13))
-    tag = b'\x81\x00\x20\x07' if vlan else b''
-    return addresses + tag + ethertype.to_bytes(2, 'big')
+    header = tag.to_bytes(2, 'big') + b'\x20\x07' if vlan else b''
+    return addresses + header + ethertype.to_bytes(2, 'big')
 
 
 def section(section_id, count, comp_header=None, reserved=0x5A, start_prb=0x123):
@@ -28,12 +28,12 @@ def section(section_id, count, comp_header=None, reserved=0x5A, start_prb=0x123)
 
 
 def ecpri(body, vlan=False, flow_index=FLOW_INDEX, concatenated=False, message_type=0,
-          payload_size=None, padding=b'', ethertype=0xAEFE):
+          payload_size=None, padding=b'', ethertype=0xAEFE, tag=ETHERTYPE_VLAN):
     application = bytes([0x00, flow_index, 0x80, 0x00, 0x10, 0x21, 0x43, 0x07])
     payload = application + body
     size = len(payload) if payload_size is None else payload_size
     common = bytes([0x10 | int(concatenated), message_type]) + size.to_bytes(2, 'big')
-    return ethernet(vlan, ethertype) + common + payload + padding
+    return ethernet(vlan, ethertype, tag) + common + payload + padding
 
 
 def bfp_prb(exponent, mantissas, width):
@@ -468,6 +468,145 @@ class DiscardTest(unittest.TestCase):
         frame = ecpri(self.body, vlan=True, payload_size=65535, padding=bytes(65600))
         self.assertEqual(self.cause(frame, tables), 'truncated')
         self.assertEqual(self.cause(ethernet(ethertype=0x0800) + bytes(70000)), 'oversize')
+
+
+class ServiceTagTest(unittest.TestCase):
+
+    def setUp(self):
+        self.generator = random.Random(4)
+        self.tables = tables_for(ACTION_RECOMPRESS, 8, entries=[(1, Tables.section_entry(1, METHOD_BFP, 4))])
+        self.body = section(1, 2) + bfp_prb(0, [1] * 24, 4) * 2
+
+    def frame(self, body=None, tag=ETHERTYPE_STAG, **fields):
+        return ecpri(self.body if body is None else body, vlan=True, tag=tag, **fields)
+
+    def assert_passed(self, frame, tables=None):
+        result = run(frame, tables or self.tables)
+        self.assertEqual((result.sent, result.passed, result.cause), (True, True, None))
+        self.assertEqual(result.output, frame)
+
+    def cause(self, frame, tables=None):
+        result = run(frame, tables or self.tables)
+        self.assertFalse(result.sent)
+        self.assertEqual(result.output, b'')
+        return result.cause
+
+    def test_transformed_as_behind_a_vlan_tag(self):
+        values = [random_values(self.generator) for _ in range(3)]
+        prbs = b''.join(expand(prb) for prb in values)
+        override = [(1, Tables.section_entry(1, METHOD_NONE, 16, True, 5))]
+        cases = [(section(1, 3) + prbs, tables_for(action, 9, entries=override))
+                 for action in (ACTION_EXPAND, ACTION_RECOMPRESS)]
+        cases += [(section(2, 3, comp_header=0x00) + prbs, tables_for(action, 11, dynamic=True))
+                  for action in (ACTION_EXPAND, ACTION_RECOMPRESS)]
+        for body, tables in cases:
+            tagged = run(ecpri(body, vlan=True), tables)
+            result = run(self.frame(body), tables)
+            self.assertEqual((result.sent, result.passed, result.cause), (True, False, None))
+            self.assertEqual(result.output[12:14], b'\x88\xA8')
+            self.assertEqual(result.output[:12] + result.output[14:], tagged.output[:12] + tagged.output[14:])
+            self.assertEqual((result.sections, result.prbs), (1, 3))
+
+    def test_tagged_offsets(self):
+        mantissas = list(range(24))
+        body = section(1, 2) + bfp_prb(0, mantissas, 5) * 2
+        tables = tables_for(ACTION_RECOMPRESS, 8, entries=[(1, Tables.section_entry(1, METHOD_BFP, 5))])
+        result = run(self.frame(body), tables)
+        self.assertEqual(len(result.output), 30 + 4 + 2 * 25)
+        self.assertEqual(result.output[:20], self.frame(body)[:20])
+        self.assertEqual(result.output[20:22], (8 + 4 + 2 * 25).to_bytes(2, 'big'))
+        self.assertEqual(result.output[22:34], self.frame(body)[22:34])
+        widened = [(field - 32 if field >= 16 else field) & 0xFF for field in mantissas]
+        self.assertEqual(result.output[34:59], bfp_prb(0, widened, 8))
+
+    def test_padding_to_60(self):
+        body = section(1, 1) + bfp_prb(0, [1] * 24, 1)
+        tables = tables_for(ACTION_RECOMPRESS, 1, entries=[(1, Tables.section_entry(1, METHOD_BFP, 1))])
+        frame = self.frame(body, padding=b'\xEE' * 25)
+        result = run(frame, tables)
+        self.assertEqual(len(result.output), 60)
+        self.assertEqual(result.output[:20] + result.output[22:38], frame[:20] + frame[22:38])
+        self.assertEqual(result.output[20:22], (8 + 4 + 4).to_bytes(2, 'big'))
+        self.assertEqual(result.output[38:], bytes(22))
+
+        empty = run(self.frame(b''), tables)
+        self.assertEqual((empty.sent, empty.sections, len(empty.output)), (True, 0, 60))
+        self.assertEqual(empty.output[:30], self.frame(b''))
+
+    def test_flow_action_pass(self):
+        frame = self.frame(concatenated=True, payload_size=4000)
+        self.assert_passed(frame, tables_for(ACTION_PASS))
+        self.assert_passed(frame, tables_for(ACTION_SPARE))
+
+    def test_not_iq_data(self):
+        self.assert_passed(self.frame(message_type=2))
+        self.assert_passed(self.frame(ethertype=0x0800))
+
+    def test_length_thresholds(self):
+        # under 20 bytes passed through, under 24 truncated even on a pass-through flow
+        frame = self.frame()
+        passing = tables_for(ACTION_PASS)
+        for length in (14, 16, 18, 19):
+            self.assert_passed(frame[:length])
+        for length in (20, 23):
+            self.assertEqual(self.cause(frame[:length]), 'truncated')
+            self.assertEqual(self.cause(frame[:length], passing), 'truncated')
+        self.assertEqual(self.cause(frame[:24]), 'truncated')
+        self.assert_passed(frame[:24], passing)
+        self.assertEqual(self.cause(frame[:40]), 'truncated')
+        self.assertEqual(self.cause(frame[:-1]), 'truncated')
+        self.assertTrue(run(frame, self.tables).sent)
+
+    def test_discards(self):
+        self.assertEqual(self.cause(self.frame(flow_index=6)), 'no_flow')
+        self.assertEqual(self.cause(self.frame(concatenated=True)), 'concatenated')
+        self.assertEqual(self.cause(self.frame(b'', payload_size=7, padding=bytes(10))), 'overrun')
+        self.assertEqual(self.cause(self.frame(self.body[:-1], padding=b'\x00')), 'overrun')
+        invalid = self.body + section(2, 1) + bfp_prb(0, [1] * 24, 4)
+        self.assertEqual(self.cause(self.frame(invalid)), 'section_invalid')
+        method = tables_for(ACTION_RECOMPRESS, 8, entries=[(1, Tables.section_entry(1, 2, 4))])
+        self.assertEqual(self.cause(self.frame(), method), 'method')
+
+        dynamic = tables_for(ACTION_RECOMPRESS, 8, dynamic=True)
+        body = section(1, 1, comp_header=0x41) + bfp_prb(0, [1] * 24, 4)
+        self.assertTrue(run(self.frame(body), dynamic).sent)
+        self.assertEqual(self.cause(self.frame(body + section(2, 0)), dynamic), 'overrun')
+        body = section(1, 1, comp_header=0x4F) + bfp_prb(0, [1] * 24, 4)
+        self.assertEqual(self.cause(self.frame(body), dynamic), 'method')
+
+    def test_oversize(self):
+        # the tag makes an expanded frame of exactly 8,192 bytes 4 bytes too long
+        body = section(1, 170, comp_header=0x91) + bfp_prb(0, [1] * 24, 9) * 170
+        tables = tables_for(ACTION_EXPAND, dynamic=True)
+        self.assertEqual(len(run(ecpri(body), tables).output), 8192)
+        self.assertEqual(self.cause(self.frame(body), tables), 'oversize')
+        passing = tables_for(ACTION_PASS)
+        self.assert_passed(self.frame(bytes(8192 - 30)), passing)
+        self.assertEqual(self.cause(self.frame(bytes(8193 - 30)), passing), 'oversize')
+
+    def test_second_tag_is_not_ecpri(self):
+        message = ecpri(self.body)[12:]
+        for outer, inner in ((ETHERTYPE_STAG, ETHERTYPE_VLAN), (ETHERTYPE_VLAN, ETHERTYPE_STAG),
+                             (ETHERTYPE_STAG, ETHERTYPE_STAG), (ETHERTYPE_VLAN, ETHERTYPE_VLAN)):
+            frame = ethernet(True, inner, outer) + b'\x00\x07' + message
+            self.assertEqual(frame[20:22], b'\xAE\xFE')
+            self.assert_passed(frame)
+
+    def test_near_misses_are_untagged(self):
+        for ethertype in (0x88A9, 0x8800, 0x9100, 0x08A8):
+            self.assert_passed(self.frame(tag=ethertype))
+        self.assert_passed(self.frame()[:12] + b'\x88\xA8' + bytes(50))
+
+    def test_ethertype_bits_behind_the_tag(self):
+        # one bit of 0xAEFE flipped where the two tags differ
+        for tag in (ETHERTYPE_STAG, ETHERTYPE_VLAN):
+            result = run(self.frame(tag=tag), self.tables)
+            self.assertEqual((result.sent, result.passed), (True, False))
+            for ethertype in (0xA6FE, 0xAFFE, 0xAE7E, 0xAEDE, 0xAEF6):
+                flipped = ethertype ^ 0xAEFE
+                self.assertEqual(flipped & (ETHERTYPE_STAG ^ ETHERTYPE_VLAN), flipped)
+                self.assertEqual(bin(flipped).count('1'), 1)
+                self.assert_passed(self.frame(tag=tag, ethertype=ethertype))
 
 
 class BeatsAndCountersTest(unittest.TestCase):

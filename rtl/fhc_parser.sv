@@ -188,7 +188,7 @@ module fhc_parser (
   assign beat1_last = parser_beat_last[1];
 
   // ethernet and ecpri common header
-  assign vlan_tagged = first_beat[239 - 8 * 12 -: 16] == ETHERTYPE_VLAN;
+  assign vlan_tagged = (first_beat[239 - 8 * 12 -: 16] == ETHERTYPE_VLAN) | (first_beat[239 - 8 * 12 -: 16] == ETHERTYPE_STAG);
   assign ether_type = vlan_tagged ? first_beat[239 - 8 * 16 -: 16] : first_beat[239 - 8 * 12 -: 16];
   assign concatenation = vlan_tagged ? first_beat[239 - 8 * 18 - 7] : first_beat[239 - 8 * 14 - 7];
   assign message_type = vlan_tagged ? first_beat[239 - 8 * 19 -: 8] : first_beat[239 - 8 * 15 -: 8];

@@ -22,6 +22,7 @@ package fhc_pkg;
 
   localparam logic [15:0] ETHERTYPE_ECPRI = 16'hAEFE;
   localparam logic [15:0] ETHERTYPE_VLAN  = 16'h8100;
+  localparam logic [15:0] ETHERTYPE_STAG  = 16'h88A8;
 
   // flow entry fields
   localparam int FLOW_VALID       = 0;

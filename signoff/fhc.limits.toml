@@ -12,8 +12,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# macro power for the static drop, at one access a cycle
+# static drop at the targets' slow corner (SS, 0.63 V, 100 C), macro power at one access a cycle
 [power]
+corner = "SS"
 macro_mw.fakeram_256x64 = 1.5
 macro_mw.fakeram_256x128 = 3.0
 

@@ -104,6 +104,7 @@ module fhc_tb;
   bit output_done [FRAME_DEPTH];
 
   string test_name = "";
+  string cases_folder = "tests/cases";
   int test_number = 0;
   real clk_period = 0.8888;
   real pclk_phase = -1.0;
@@ -902,6 +903,7 @@ module fhc_tb;
       "reset_core": test_number = 6;
       "reset_apb": test_number = 7;
       "reset_both": test_number = 8;
+      "stag": test_number = 9;
       default: fail_now($sformatf("unknown test '%s'", test_name));
     endcase
     phase = 0.37 * PCLK_PERIOD * test_number;
@@ -911,7 +913,10 @@ module fhc_tb;
     end
     pclk_phase = phase;
     random_state = 32'h9E37_79B9 * test_number + 32'h7F4A_7C15;
-    prefix = {"tests/cases/", test_name};
+    if ($value$plusargs("cases=%s", cases_folder)) begin
+      $display("cases from %s", cases_folder);
+    end
+    prefix = {cases_folder, "/", test_name};
     $readmemh({prefix, ".input.hex"}, input_beats);
     $readmemh({prefix, ".expect.hex"}, expect_beats);
     $readmemh({prefix, ".frames.hex"}, frame_records);

@@ -66,11 +66,17 @@ def section_address(index):
 
 # frame building
 
-def ethernet(vlan=False, ethertype=model.ETHERTYPE_ECPRI, second_tag=False):
-    tag = bytes([0x81, 0x00, 0x60, 0x2A]) if vlan else b''
+# a tag is given by its EtherType, 0x8100 or 0x88A8, and None leaves the frame untagged
+TAGS = (None, model.ETHERTYPE_VLAN, model.ETHERTYPE_STAG)
+
+
+def ethernet(tag=None, ethertype=model.ETHERTYPE_ECPRI, second_tag=None):
+    data = MAC
+    if tag:
+        data += tag.to_bytes(2, 'big') + bytes([0x60, 0x2A])
     if second_tag:
-        tag += bytes([0x81, 0x00, 0x00, 0x07])
-    return MAC + tag + ethertype.to_bytes(2, 'big')
+        data += second_tag.to_bytes(2, 'big') + bytes([0x00, 0x07])
+    return data + ethertype.to_bytes(2, 'big')
 
 
 def section(section_id, prbs, dynamic, in_method=model.METHOD_BFP, in_width=16, count=None,
@@ -85,14 +91,14 @@ def section(section_id, prbs, dynamic, in_method=model.METHOD_BFP, in_width=16, 
     return header + b''.join(prbs)
 
 
-def ecpri(flow_index, body, vlan=False, concatenated=False, message_type=0, payload_size=None,
-          padding=b'', ethertype=model.ETHERTYPE_ECPRI, sequence=0, second_tag=False):
+def ecpri(flow_index, body, tag=None, concatenated=False, message_type=0, payload_size=None,
+          padding=b'', ethertype=model.ETHERTYPE_ECPRI, sequence=0, second_tag=None):
     application = bytes([0x00, flow_index, sequence & 0xFF, 0x80, 0x90, sequence >> 8 & 0xFF, 0x01,
                          0x40 | sequence & 0x0F])
     payload = application + body
     size = len(payload) if payload_size is None else payload_size
     common = bytes([0x10 | int(concatenated), message_type]) + size.to_bytes(2, 'big')
-    return ethernet(vlan, ethertype, second_tag) + common + payload + padding
+    return ethernet(tag, ethertype, second_tag) + common + payload + padding
 
 
 def sample_values(rng, scale=None):
@@ -236,28 +242,28 @@ def expand_flow(run, index, dynamic=True, base=400, carrier=273):
     run.flow(index, 1, model.ACTION_EXPAND, 16, dynamic, base, carrier)
 
 
-def dynamic_frame(run, flow_index, sections, vlan=False, padding=b''):
+def dynamic_frame(run, flow_index, sections, tag=None, padding=b''):
     # sections are (count, in_method, in_width)
     body = b''
     for number, (count, method, width) in enumerate(sections):
         prbs = make_prbs(run.rng, count, method, width)
         body += section(number, prbs, True, method, width, start_prb=run.rng.randrange(0, 200),
                         reserved=run.rng.randrange(256))
-    return ecpri(flow_index, body, vlan=vlan, padding=padding, sequence=run.next_sequence())
+    return ecpri(flow_index, body, tag=tag, padding=padding, sequence=run.next_sequence())
 
 
-def static_frame(run, flow_index, base, sections, vlan=False, padding=b''):
+def static_frame(run, flow_index, base, sections, tag=None, padding=b''):
     # sections are (section_id, count); the input format comes from the section entry
     body = b''
     for section_id, count in sections:
         entry = model.decode_section(run.tables.section[(base + section_id) % model.SECTION_ENTRIES])
         prbs = make_prbs(run.rng, count, entry.in_method, entry.in_width)
         body += section(section_id, prbs, False, start_prb=run.rng.randrange(0, 200))
-    return ecpri(flow_index, body, vlan=vlan, padding=padding, sequence=run.next_sequence())
+    return ecpri(flow_index, body, tag=tag, padding=padding, sequence=run.next_sequence())
 
 
-def other_frame(run, length, ethertype=0x0800, vlan=False):
-    data = ethernet(vlan, ethertype)
+def other_frame(run, length, ethertype=0x0800, tag=None):
+    data = ethernet(tag, ethertype)
     return data + bytes(run.rng.randrange(256) for _ in range(length - len(data)))
 
 
@@ -296,26 +302,28 @@ def workload_tables(run):
     run.flow(SPARE_FLOW, 1, model.ACTION_SPARE)
 
 
-def shaped_dynamic(run, flow_index, counts, method, width, vlan, limit=400):
+def shaped_dynamic(run, flow_index, counts, method, width, tag, limit=400):
     # review case: a last beat under half a PRB overran the two-beat window at the next frame
     size = prb_size(method, width)
-    header = (18 if vlan else 14) + 12
+    header = (18 if tag else 14) + 12
     for _ in range(limit):
         length = header + sum(6 + count * size for count in counts)
         if short_last_beat(length, size):
-            return dynamic_frame(run, flow_index, [(count, method, width) for count in counts], vlan)
+            return dynamic_frame(run, flow_index, [(count, method, width) for count in counts], tag)
         counts = counts[:-1] + [max(4, counts[-1] + run.rng.choice((-3, -2, -1, 1, 2, 3)))]
     raise ValueError(f'no short last beat for width {width}')
 
 
-def workload_frame(run, rng, counts, out_width=None, expand=False, vlan=None, in_method=None, in_width=None):
-    vlan = rng.random() < 0.5 if vlan is None else vlan
+def workload_frame(run, rng, counts, out_width=None, expand=False, tagged=None, in_method=None, in_width=None):
+    # the tag kind alternates rather than being drawn, which keeps the workload's frames and its throughput
+    tagged = rng.random() < 0.5 if tagged is None else tagged
+    tag = TAGS[1 + run.sequence % 2] if tagged else None
     in_method = in_method if in_method is not None else (model.METHOD_NONE if rng.random() < 0.15 else model.METHOD_BFP)
     in_width = in_width if in_width is not None else rng.randrange(1, 17)
     flow_index = EXPAND_FLOW if expand else DYNAMIC_FLOW + out_width
     for step in range(16):
         try:
-            data = shaped_dynamic(run, flow_index, counts, in_method, (in_width + step - 1) % 16 + 1, vlan)
+            data = shaped_dynamic(run, flow_index, counts, in_method, (in_width + step - 1) % 16 + 1, tag)
         except ValueError:
             continue
         beats = -(-len(data) // model.BEAT_BYTES)
@@ -353,8 +361,8 @@ def workload():
     measured = []
 
     # warm-up frame, then a full 8,192-byte output frame
-    measured.append(run.frame(workload_frame(run, rng, [12, 10], out_width=9, vlan=False), measured=True))
-    big = dynamic_frame(run, EXPAND_FLOW, [(170, model.METHOD_BFP, 9)], vlan=False)
+    measured.append(run.frame(workload_frame(run, rng, [12, 10], out_width=9, tagged=False), measured=True))
+    big = dynamic_frame(run, EXPAND_FLOW, [(170, model.METHOD_BFP, 9)])
     measured.append(run.frame(big, measured=True))
     assert len(model.process_frame(to_beats(big), run.tables).output) == 8192
 
@@ -379,7 +387,8 @@ def workload():
     # the section entry alone gives the static format, with override enable on odd sections
     for number in range(4):
         ids = [(section_id, rng.randrange(4, 20)) for section_id in rng.sample(range(8), 3)]
-        measured.append(run.frame(static_frame(run, STATIC_FLOW, 508, ids, vlan=number % 2 == 0), measured=True))
+        tag = model.ETHERTYPE_VLAN if number % 2 == 0 else None
+        measured.append(run.frame(static_frame(run, STATIC_FLOW, 508, ids, tag=tag), measured=True))
 
     # low output widths let the egress catch up before the last measured frame
     for _ in range(12):
@@ -391,9 +400,9 @@ def workload():
 
     # pass-through frames after the measured ones
     run.frame(other_frame(run, 64))
-    run.frame(other_frame(run, 1500, vlan=True))
+    run.frame(other_frame(run, 1500, tag=model.ETHERTYPE_VLAN))
     run.frame(ecpri(PASS_FLOW, bytes(rng.randrange(256) for _ in range(300)), sequence=run.next_sequence()))
-    run.frame(ecpri(SPARE_FLOW, bytes(rng.randrange(256) for _ in range(77)), vlan=True,
+    run.frame(ecpri(SPARE_FLOW, bytes(rng.randrange(256) for _ in range(77)), tag=model.ETHERTYPE_VLAN,
                     sequence=run.next_sequence()))
     run.frame(other_frame(run, 8192, ethertype=0x88F7))
     run.drain()
@@ -415,35 +424,35 @@ def mixed_traffic(run, count, short=False):
             sections = [rng.randrange(1, 60) for _ in range(rng.randrange(1, 4))]
         in_method = model.METHOD_NONE if rng.random() < 0.2 else model.METHOD_BFP
         in_width = rng.randrange(1, 17)
-        vlan = rng.random() < 0.5
+        tag = rng.choice(TAGS)
         if choice < 0.1:
-            run.frame(other_frame(run, rng.randrange(40, 400 if short else 3000), vlan=vlan))
+            run.frame(other_frame(run, rng.randrange(40, 400 if short else 3000), tag=tag))
         elif choice < 0.3:
-            run.frame(dynamic_frame(run, EXPAND_FLOW, [(count_, in_method, in_width) for count_ in sections], vlan))
+            run.frame(dynamic_frame(run, EXPAND_FLOW, [(count_, in_method, in_width) for count_ in sections], tag))
         else:
             width = rng.randrange(1, 17)
             run.frame(dynamic_frame(run, DYNAMIC_FLOW + width,
-                                    [(count_, in_method, in_width) for count_ in sections], vlan))
+                                    [(count_, in_method, in_width) for count_ in sections], tag))
 
 
-def padded_frame(run, flow_index, vlan):
+def padded_frame(run, flow_index, tag):
     # output padded to 60 bytes
     method = model.METHOD_NONE if run.rng.random() < 0.3 else model.METHOD_BFP
-    return dynamic_frame(run, flow_index, [(1, method, run.rng.randrange(1, 17))], vlan)
+    return dynamic_frame(run, flow_index, [(1, method, run.rng.randrange(1, 17))], tag)
 
 
-def padding_frame(run, flow_index, vlan):
+def padding_frame(run, flow_index, tag):
     # input padding up to three beats
     sections = [(run.rng.randrange(0, 6), model.METHOD_BFP, run.rng.randrange(1, 17))]
     padding = bytes(run.rng.randrange(256) for _ in range(run.rng.randrange(1, 100)))
-    return dynamic_frame(run, flow_index, sections, vlan, padding)
+    return dynamic_frame(run, flow_index, sections, tag, padding)
 
 
-def short_last_frame(run, flow_index, counts, method, vlan):
+def short_last_frame(run, flow_index, counts, method, tag):
     start = run.rng.randrange(16)
     for step in range(16):
         try:
-            return shaped_dynamic(run, flow_index, counts, method, (start + step) % 16 + 1, vlan)
+            return shaped_dynamic(run, flow_index, counts, method, (start + step) % 16 + 1, tag)
         except ValueError:
             continue
     raise RuntimeError(f'no input width gives a short last beat for {counts}')
@@ -453,21 +462,21 @@ def short_traffic(run, count, flows):
     rng = run.rng
     for _ in range(count):
         choice = rng.random()
-        vlan = rng.random() < 0.5
+        tag = rng.choice(TAGS)
         if choice < 0.15:
-            run.frame(ecpri(rng.choice(flows), b'', vlan=vlan, sequence=run.next_sequence()))
+            run.frame(ecpri(rng.choice(flows), b'', tag=tag, sequence=run.next_sequence()))
         elif choice < 0.35:
-            run.frame(padded_frame(run, DYNAMIC_FLOW + rng.randrange(1, 5), vlan))
+            run.frame(padded_frame(run, DYNAMIC_FLOW + rng.randrange(1, 5), tag))
         elif choice < 0.6:
-            run.frame(padding_frame(run, rng.choice(flows), vlan))
+            run.frame(padding_frame(run, rng.choice(flows), tag))
         elif choice < 0.85:
             counts = [rng.randrange(4, 12) for _ in range(rng.randrange(1, 3))]
             method = model.METHOD_NONE if rng.random() < 0.2 else model.METHOD_BFP
-            run.frame(short_last_frame(run, rng.choice(flows), counts, method, vlan))
+            run.frame(short_last_frame(run, rng.choice(flows), counts, method, tag))
         elif choice < 0.95:
-            run.frame(other_frame(run, rng.randrange(40, 200), vlan=vlan))
+            run.frame(other_frame(run, rng.randrange(40, 200), tag=tag))
         else:
-            run.frame(dynamic_frame(run, NO_FLOW_INDEX, [(2, model.METHOD_BFP, 9)], vlan))
+            run.frame(dynamic_frame(run, NO_FLOW_INDEX, [(2, model.METHOD_BFP, 9)], tag))
 
 
 def backpressure():
@@ -542,7 +551,7 @@ def discards():
     run.frame(base_frame[:18])
     run.frame(base_frame[:21 + 4])
     run.frame(base_frame[:len(base_frame) - 30])
-    tagged = dynamic_frame(run, DYNAMIC_FLOW + 3, [(10, model.METHOD_NONE, 16)], vlan=True)
+    tagged = dynamic_frame(run, DYNAMIC_FLOW + 3, [(10, model.METHOD_NONE, 16)], tag=model.ETHERTYPE_VLAN)
     run.frame(tagged[:len(tagged) - 1])
     good()
 
@@ -566,7 +575,7 @@ def discards():
 
     # review case: only the output size is limited, pass-through frames included
     run.frame(other_frame(run, 8193))
-    run.frame(other_frame(run, 9000, vlan=True))
+    run.frame(other_frame(run, 9000, tag=model.ETHERTYPE_VLAN))
     run.frame(other_frame(run, 8192))
     run.frame(dynamic_frame(run, EXPAND_FLOW, [(90, model.METHOD_BFP, 8), (90, model.METHOD_BFP, 8)]))
     run.frame(dynamic_frame(run, DYNAMIC_FLOW + 16, [(150, model.METHOD_NONE, 16), (20, 1, 16)]))
@@ -581,13 +590,15 @@ def discards():
     run.frame(other_frame(run, 10))
     run.frame(ethernet() + bytes([0x10]))
     run.frame(ecpri(DYNAMIC_FLOW + 4, body, message_type=2, sequence=run.next_sequence()))
-    run.frame(ecpri(DYNAMIC_FLOW + 4, body, second_tag=True, vlan=True, sequence=run.next_sequence()))
+    run.frame(ecpri(DYNAMIC_FLOW + 4, body, tag=model.ETHERTYPE_VLAN, second_tag=model.ETHERTYPE_VLAN,
+                    sequence=run.next_sequence()))
     run.frame(ecpri(PASS_FLOW, bytes(100), payload_size=400, sequence=run.next_sequence()))
     run.frame(ecpri(SPARE_FLOW, bytes(20), sequence=run.next_sequence()))
 
     # short recompressed frames padded to 60 bytes, input padding dropped
     run.frame(dynamic_frame(run, DYNAMIC_FLOW + 1, [(4, model.METHOD_BFP, 1)], padding=bytes(range(1, 40))))
-    run.frame(dynamic_frame(run, DYNAMIC_FLOW + 2, [(4, model.METHOD_BFP, 3)], vlan=True, padding=bytes(7)))
+    run.frame(dynamic_frame(run, DYNAMIC_FLOW + 2, [(4, model.METHOD_BFP, 3)], tag=model.ETHERTYPE_VLAN,
+                            padding=bytes(7)))
     run.frame(ecpri(DYNAMIC_FLOW + 5, b'', sequence=run.next_sequence()))
 
     # carrier PRB count for a count of 0, and a section of no PRBs
@@ -631,7 +642,7 @@ def saturation():
             [16383] * 12 + [-16385] * 12]
     for width in (1, 2, 8, 15, 16):
         prbs = [model.pack_fields(values, 16) for values in full]
-        run.frame(ecpri(DYNAMIC_FLOW + width, section(0, prbs, True, 0, 16), vlan=width % 2 == 1,
+        run.frame(ecpri(DYNAMIC_FLOW + width, section(0, prbs, True, 0, 16), tag=TAGS[width % 2],
                         sequence=run.next_sequence()))
 
     # width 1 in and out over random data, and every width pair on large values
@@ -786,7 +797,7 @@ RESET_PROBE_FLOW = 0x91
 def reset_traffic(run):
     rng = run.rng
     run.frame(dynamic_frame(run, EXPAND_FLOW, [(160, model.METHOD_BFP, 8)]))
-    run.frame(dynamic_frame(run, EXPAND_FLOW, [(160, model.METHOD_BFP, 8)], vlan=True))
+    run.frame(dynamic_frame(run, EXPAND_FLOW, [(160, model.METHOD_BFP, 8)], tag=model.ETHERTYPE_VLAN))
     for _ in range(4):
         run.frame(dynamic_frame(run, DYNAMIC_FLOW + rng.randrange(1, 17), [(rng.randrange(4, 40), 1, 11)]))
     run.send()
@@ -831,21 +842,21 @@ def reset_points(run, count):
             recompress_flow(run, DYNAMIC_FLOW + width, width)
         expand_flow(run, EXPAND_FLOW)
         flows = [DYNAMIC_FLOW + width for width in widths] + [EXPAND_FLOW]
-        first = run.frame(padding_frame(run, rng.choice(flows), rng.random() < 0.5))
+        first = run.frame(padding_frame(run, rng.choice(flows), rng.choice(TAGS)))
         for _ in range(rng.randrange(2, 8)):
             choice = rng.random()
-            vlan = rng.random() < 0.5
+            tag = rng.choice(TAGS)
             if choice < 0.3:
-                run.frame(padding_frame(run, rng.choice(flows), vlan))
+                run.frame(padding_frame(run, rng.choice(flows), tag))
             elif choice < 0.5:
-                run.frame(padded_frame(run, DYNAMIC_FLOW + 1, vlan))
+                run.frame(padded_frame(run, DYNAMIC_FLOW + 1, tag))
             elif choice < 0.8:
                 counts = [rng.randrange(4, 30) for _ in range(rng.randrange(1, 3))]
-                run.frame(short_last_frame(run, rng.choice(flows), counts, model.METHOD_BFP, vlan))
+                run.frame(short_last_frame(run, rng.choice(flows), counts, model.METHOD_BFP, tag))
             elif choice < 0.9:
-                run.frame(other_frame(run, rng.randrange(40, 400), vlan=vlan))
+                run.frame(other_frame(run, rng.randrange(40, 400), tag=tag))
             else:
-                data = dynamic_frame(run, rng.choice(flows), [(6, model.METHOD_BFP, 9)], vlan)
+                data = dynamic_frame(run, rng.choice(flows), [(6, model.METHOD_BFP, 9)], tag)
                 run.frame(data[:rng.randrange(20, len(data))])
         run.wait(first)
         run.special(SPECIAL_CORE_RESET_AFTER, rng.randrange(0, 700))
@@ -914,7 +925,115 @@ def reset_both():
     return run
 
 
-RUNS = (workload, backpressure, discards, saturation, tables_run, reset_core, reset_apb, reset_both)
+# 802.1ad service tags
+
+def stag():
+    run = Run('stag', 9)
+    rng = run.rng
+    tag = model.ETHERTYPE_STAG
+    workload_tables(run)
+    run.flow(STATIC_INVALID_FLOW, 1, model.ACTION_RECOMPRESS, 6, False, 200)
+    run.section_entry(200 + 1, 1, model.METHOD_BFP, 8)
+    run.section_entry(200 + 2, 1, 3, 8)
+
+    def checked():
+        run.drain()
+        run.check_counters()
+
+    def message(flow_index, body, **fields):
+        return ecpri(flow_index, body, sequence=run.next_sequence(), **fields)
+
+    def prbs(count, width):
+        return section(0, make_prbs(rng, count, model.METHOD_BFP, width), True, model.METHOD_BFP, width)
+
+    # recompressed and expanded, with the payload size at bytes 20 and 21
+    sections = [(6, model.METHOD_BFP, 12), (5, model.METHOD_NONE, 16)]
+    for width in (1, 5, 9, 16):
+        run.frame(dynamic_frame(run, DYNAMIC_FLOW + width, sections, tag))
+    run.frame(dynamic_frame(run, EXPAND_FLOW, [(8, model.METHOD_BFP, 7)], tag))
+    run.frame(static_frame(run, STATIC_EXPAND_FLOW, 100, [(3, 5), (9, 4)], tag))
+    run.frame(static_frame(run, STATIC_FLOW, 508, [(1, 6), (3, 4), (6, 5)], tag))
+    run.frame(dynamic_frame(run, EXPAND_FLOW, [(160, model.METHOD_BFP, 9)], tag))
+
+    # the parser and the unpacker switch between the three header forms
+    for kind in (tag, None, tag, model.ETHERTYPE_VLAN, tag, tag):
+        run.frame(short_last_frame(run, DYNAMIC_FLOW + rng.randrange(1, 17), [rng.randrange(4, 20)],
+                                   model.METHOD_BFP, kind))
+
+    # short outputs padded to 60 bytes, input padding dropped
+    run.frame(dynamic_frame(run, DYNAMIC_FLOW + 1, [(1, model.METHOD_BFP, 1)], tag, padding=bytes(range(1, 30))))
+    run.frame(message(DYNAMIC_FLOW + 5, b'', tag=tag))
+    checked()
+
+    # passed through by the flow action, the message type or the EtherType behind the tag
+    run.frame(message(PASS_FLOW, bytes(100), tag=tag, concatenated=True, payload_size=400))
+    run.frame(message(SPARE_FLOW, bytes(20), tag=tag))
+    run.frame(message(DYNAMIC_FLOW + 4, prbs(2, 9), tag=tag, message_type=2))
+    run.frame(other_frame(run, 300, tag=tag))
+    run.frame(other_frame(run, 8192, tag=tag))
+    run.frame(other_frame(run, 8193, tag=tag))
+
+    # lengths: under 20 bytes passed through, under 24 truncated ahead of the flow action, then under E
+    full = message(DYNAMIC_FLOW + 4, prbs(2, 9), tag=tag)
+    passed = message(PASS_FLOW, prbs(2, 9), tag=tag)
+    for length in (14, 16, 18, 19):
+        run.frame(full[:length])
+    for length in (20, 23):
+        run.frame(full[:length])
+        run.frame(passed[:length])
+    run.frame(full[:24])
+    run.frame(passed[:24])
+
+    # cut inside a PRB, then the whole frame
+    run.frame(full[:40])
+    run.frame(full[:63])
+    run.frame(full[:-1])
+    run.frame(full)
+    checked()
+
+    # discards that depend on the header length
+    run.mode(MODE_INGRESS_GAPS | MODE_EGRESS_RANDOM)
+    body = prbs(6, 9)
+    run.frame(dynamic_frame(run, NO_FLOW_INDEX, [(6, model.METHOD_BFP, 9)], tag))
+    run.frame(message(DYNAMIC_FLOW + 4, body, tag=tag, concatenated=True))
+    run.frame(message(DYNAMIC_FLOW + 4, body, tag=tag, payload_size=7, padding=bytes(40)))
+    run.frame(message(DYNAMIC_FLOW + 4, body, tag=tag, payload_size=8 + 5))
+    run.frame(message(DYNAMIC_FLOW + 4, body, tag=tag, payload_size=8 + 6 + 5 * 28 + 10))
+    run.frame(message(STATIC_INVALID_FLOW, section(1, make_prbs(rng, 5, 1, 8), False) +
+                      section(3, make_prbs(rng, 5, 1, 8), False), tag=tag))
+    run.frame(message(DYNAMIC_FLOW + 4, section(0, make_prbs(rng, 4, 1, 9), True, 2, 9), tag=tag))
+    run.frame(message(STATIC_INVALID_FLOW, section(2, [bytes(25)] * 4, False), tag=tag))
+    run.frame(dynamic_frame(run, DYNAMIC_FLOW + 7, [(5, model.METHOD_BFP, 3)], tag))
+
+    # the tag takes an expanded frame of exactly 8,192 bytes over the limit
+    big = [(170, model.METHOD_BFP, 9)]
+    run.frame(dynamic_frame(run, EXPAND_FLOW, big))
+    run.frame(dynamic_frame(run, EXPAND_FLOW, big, tag))
+    run.frame(dynamic_frame(run, EXPAND_FLOW, big, model.ETHERTYPE_VLAN))
+    run.frame(dynamic_frame(run, DYNAMIC_FLOW + 2, [(4, model.METHOD_BFP, 3)], tag))
+    checked()
+
+    # a second tag of either kind is not decoded, and near misses are EtherTypes of untagged frames
+    for outer, inner in ((tag, model.ETHERTYPE_VLAN), (model.ETHERTYPE_VLAN, tag), (tag, tag),
+                         (model.ETHERTYPE_VLAN, model.ETHERTYPE_VLAN)):
+        run.frame(message(DYNAMIC_FLOW + 4, prbs(3, 9), tag=outer, second_tag=inner))
+    for ethertype in (0x88A9, 0x8800, 0x9100):
+        run.frame(message(DYNAMIC_FLOW + 4, prbs(3, 9), tag=ethertype))
+
+    # the EtherType behind a tag with one bit of 0xAEFE flipped where 0x88A8 and 0x8100 differ
+    for kind in (tag, model.ETHERTYPE_VLAN):
+        for ethertype in (0xA6FE, 0xAFFE, 0xAE7E, 0xAEDE, 0xAEF6):
+            index = run.frame(message(DYNAMIC_FLOW + 4, prbs(3, 9), tag=kind, ethertype=ethertype))
+            assert run.frames[index]['passed'], hex(ethertype)
+    run.frame(dynamic_frame(run, DYNAMIC_FLOW + 4, [(3, model.METHOD_BFP, 9)], tag))
+    checked()
+
+    outcomes = {frame['cause'] or ('passed' if frame['passed'] else 'sent') for frame in run.frames}
+    assert outcomes == set(model.CAUSES) - {'malformed'} | {'passed', 'sent'}, outcomes
+    return run
+
+
+RUNS = (workload, backpressure, discards, saturation, tables_run, reset_core, reset_apb, reset_both, stag)
 
 
 def main():
