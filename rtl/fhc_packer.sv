@@ -148,10 +148,16 @@ module fhc_packer
   // stage one control copies
   // The keep attribute stops synthesis from merging the copies back into one net of high fanout.
   logic                one_frame_start_total;
+  logic                one_end_frame_start;
   logic [REPLICAS-1:0] one_frame_start_copy;
   logic [REPLICAS-1:0] one_vlan_copy;
   logic [REPLICAS-1:0] one_data_copy;
   logic [REPLICAS-1:0] one_end_copy;
+
+  // an end token with frame_start closes a frame whose header was never placed
+  always_ff @(posedge content_clock) begin
+    one_end_frame_start <= lanes_token.frame_start & (lanes_token.kind == TOKEN_END);
+  end
 
   (* keep *) always_ff @(posedge content_clock) begin
     one_frame_start <= lanes_token.frame_start & (lanes_token.kind != TOKEN_END);
@@ -306,7 +312,7 @@ module fhc_packer
     end
   end
 
-  assign header_pop = one_data & one_frame_start & header_valid;
+  assign header_pop = ((one_data & one_frame_start) | (one_end & one_end_frame_start)) & header_valid;
 
   // frame totals
   logic        frame_open;

@@ -141,6 +141,8 @@ module fhc_unpacker
   logic [15:0] tail_length;
   logic        tail_malformed;
   logic        in_prb;
+  logic        header_owed;
+  token_t      issue_token;
   logic [1:0]  part;
   logic [2:0]  quiet_count;
 
@@ -662,6 +664,7 @@ module fhc_unpacker
       between_frames <= 1'b1;
       frame_truncated <= 1'b0;
       tail_popped <= 1'b0;
+      header_owed <= 1'b0;
       in_prb <= 1'b0;
       part <= 2'd0;
       quiet_count <= 3'd0;
@@ -676,6 +679,16 @@ module fhc_unpacker
         frame_truncated <= 1'b0;
       end else if (truncate) begin
         frame_truncated <= 1'b1;
+      end
+
+      // A transformed frame owes the packer its header until a token with frame_start has gone, so that
+      // an end token cut before the frame's first part pops the header in its place.
+      if ((issue_part || issue_header) && issue_token.frame_start) begin
+        header_owed <= 1'b0;
+      end else if (open_frame || open_from_next || open_from_incoming) begin
+        header_owed <= 1'b1;
+      end else if (end_frame) begin
+        header_owed <= 1'b0;
       end
 
       if (open_frame || end_frame) begin
@@ -800,7 +813,6 @@ module fhc_unpacker
   // stage one: aligned part and its sideband
   token_t                stage_one_token;
   logic [PART_BITS-1:0]  stage_one_bits;
-  token_t                issue_token;
   logic                  aligned_clock;
 
   always_comb begin
@@ -829,6 +841,7 @@ module fhc_unpacker
     end else if (issue_end) begin
       issue_token = '0;
       issue_token.kind = TOKEN_END;
+      issue_token.frame_start = header_owed;
       issue_token.vlan = end_vlan;
       issue_token.cause = end_cause;
     end
