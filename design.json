@@ -64,7 +64,9 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=stag"
+      "+test=stag",
+      "+test=truncated",
+      "+test=frame_rate"
     ]
   },
   "spec": "doc/specification.rst",

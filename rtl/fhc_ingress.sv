@@ -20,6 +20,8 @@ module fhc_ingress (
   output logic [1:0]            parser_beat_valid,
   input  logic [1:0]            parser_advance,
   output logic [3:0]            parser_beats_ahead,
+  output logic                  incoming_first,
+  output logic [7:0]            incoming_index,
 
   output logic [2:0][255:0]     head_beat_data,
   output logic [2:0]            head_beat_last,
@@ -121,6 +123,14 @@ module fhc_ingress (
       s_axis_tready <= ~clear_busy & (5'(entries_held) + 5'(edge_valid) + 5'(s_axis_tready) <= 5'(DEPTH - 1));
     end
   end
+
+  // flow index of a frame's first beat as it lands, for the parser's flow lookups
+  logic [15:0] incoming_type;
+
+  assign incoming_type = {edge_data[8 * 12 +: 8], edge_data[8 * 13 +: 8]};
+  assign incoming_first = edge_valid & (beats_before == '0);
+  assign incoming_index = (incoming_type == ETHERTYPE_VLAN || incoming_type == ETHERTYPE_STAG) ? edge_data[8 * 23 +: 8]
+                                                                                              : edge_data[8 * 19 +: 8];
 
   // keep checks
   assign keep_step = edge_keep[31:1] & ~edge_keep[30:0];

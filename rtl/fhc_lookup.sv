@@ -7,6 +7,7 @@ module fhc_lookup (
   input  logic [7:0]  flow_index,
   output logic [63:0] flow_entry,
   output logic        flow_valid,
+  output logic        flow_busy,
 
   input  logic        section_req,
   input  logic [8:0]  section_index,
@@ -95,7 +96,9 @@ module fhc_lookup (
     access_wdata <= table_wdata;
   end
 
-  // a parser lookup always wins, and the parser never asks the same macro in two consecutive cycles
+  // A section lookup wins its bank, and the parser never asks the same bank in two consecutive cycles. A register
+  // access wins the flow table, whose lookups wait in the parser.
+  assign flow_busy = clear_busy | access_to_flow;
   assign section_bank0_req = section_req & ~section_index[0];
   assign section_bank1_req = section_req & section_index[0];
   assign access_to_flow = access_pending & ~access_select;

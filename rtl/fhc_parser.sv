@@ -8,12 +8,15 @@ module fhc_parser (
   input  logic [1:0][5:0]          parser_beat_count,
   input  logic [15:0]              parser_beat_frame_length,
   input  logic [1:0]               parser_beat_valid,
+  input  logic                     incoming_first,
+  input  logic [7:0]               incoming_index,
   output logic [1:0]               parser_advance,
 
   output logic                     flow_req,
   output logic [7:0]               flow_index,
-  input  logic [63:0]              flow_entry,
+  input  logic [63:0]              flow_read,
   input  logic                     flow_valid,
+  input  logic                     flow_busy,
 
   output logic                     section_req,
   output logic [8:0]               section_index,
@@ -34,7 +37,6 @@ module fhc_parser (
   typedef enum logic [3:0] {
     STATE_FRAME,
     STATE_HEAD,
-    STATE_FLOW_WAIT,
     STATE_DECIDE,
     STATE_EXTRACT,
     STATE_REQUEST,
@@ -68,7 +70,6 @@ module fhc_parser (
   logic          concatenation;
   logic [7:0]    message_type;
   logic [15:0]   payload_size;
-  logic [7:0]    eaxc_low;
   logic          short_for_type;
   logic          short_for_flow;
 
@@ -88,6 +89,15 @@ module fhc_parser (
   logic [8:0]    base_q;
   logic [8:0]    carrier_q;
   logic          flow_passes;
+  logic          flow_present_now;
+  logic [1:0]    action_now;
+  logic          deciding;
+  logic          run_decide;
+  logic          flow_take;
+  logic [63:0]   flow_entry;
+  logic          skipping;
+  logic          tail_now;
+  logic          tail_gone;
   logic          flow_arrives;
   logic          flow_transforms;
   logic          early_lookup;
@@ -145,8 +155,28 @@ module fhc_parser (
   logic          size_overrun_q;
   logic          section_last_q;
   logic          section_error;
-  logic          early_check;
+  logic          size_overrun_now;
+  logic          section_last_now;
+  logic          result_header_overrun;
+  logic          result_size_overrun;
+  logic          result_last;
+  logic          result_error;
   logic          section_check;
+  logic          entry_arriving;
+  logic          pushed_early;
+  logic          entry_valid_now;
+  logic          entry_override_now;
+  logic [3:0]    entry_out_code_now;
+  logic [3:0]    in_method_now;
+  logic [4:0]    in_width_now;
+  logic [3:0][17:0] size_rest;
+  logic [3:0][13:0] size_low;
+  logic          full_overrun;
+  logic          full_last;
+  logic          plain_overrun;
+  logic          plain_last;
+  logic          early_size_overrun;
+  logic          early_last;
   logic [3:0]    out_code;
   logic          out_method;
   logic [4:0]    out_width;
@@ -193,12 +223,12 @@ module fhc_parser (
   assign concatenation = vlan_tagged ? first_beat[239 - 8 * 18 - 7] : first_beat[239 - 8 * 14 - 7];
   assign message_type = vlan_tagged ? first_beat[239 - 8 * 19 -: 8] : first_beat[239 - 8 * 15 -: 8];
   assign payload_size = vlan_tagged ? first_beat[239 - 8 * 20 -: 16] : first_beat[239 - 8 * 16 -: 16];
-  assign eaxc_low = vlan_tagged ? first_beat[239 - 8 * 23 -: 8] : first_beat[239 - 8 * 19 -: 8];
   assign short_for_type = beat0_last & (parser_beat_frame_length < (vlan_tagged ? 16'd20 : 16'd16));
   assign short_for_flow = beat0_last & (parser_beat_frame_length < (vlan_tagged ? 16'd24 : 16'd20));
 
   always_ff @(posedge clk) begin
     if (state == STATE_FRAME && beat0_valid) begin
+      short_payload_q <= payload_size < 16'd8;
       vlan_q <= vlan_tagged;
       not_iq_q <= short_for_type | (ether_type != ETHERTYPE_ECPRI) | (message_type != 8'd0);
       short_iq_q <= short_for_flow;
@@ -209,15 +239,9 @@ module fhc_parser (
 
   assign message_end = 17'(payload_size_q) + (vlan_q ? 17'd22 : 17'd18);
 
-  always_ff @(posedge clk) begin
-    if (state == STATE_HEAD) begin
-      short_payload_q <= payload_size_q < 16'd8;
-    end
-  end
-
   // flow entry
   always_ff @(posedge clk) begin
-    if (state == STATE_FLOW_WAIT && flow_valid) begin
+    if (flow_take) begin
       flow_present_q <= flow_entry[FLOW_VALID];
       action_q <= flow_entry[FLOW_ACTION_LSB +: 2];
       flow_width_code_q <= flow_entry[FLOW_WIDTH_LSB +: 4];
@@ -228,18 +252,22 @@ module fhc_parser (
   end
 
   // the first section is looked up as the flow entry arrives when its header is already captured
-  assign flow_arrives = (state == STATE_FLOW_WAIT) & flow_valid;
+  assign flow_arrives = (state == STATE_HEAD) & flow_ready_head & ~not_iq_q & ~short_iq_q;
   assign flow_transforms = flow_entry[FLOW_VALID]
                          & (flow_entry[FLOW_ACTION_LSB +: 2] == ACTION_EXPAND
                             || flow_entry[FLOW_ACTION_LSB +: 2] == ACTION_RECOMPRESS)
                          & ~concatenated_q & ~short_payload_q;
   assign early_lookup = flow_arrives & flow_transforms & header_captured;
 
-  assign flow_passes = flow_present_q & (action_q == ACTION_PASS || action_q == 2'd3);
-  assign frame_transforms = flow_present_q & ~flow_passes & ~concatenated_q & ~short_payload_q;
+  // the frame is decided in the cycle in which its flow entry arrives, or later from the held fields
+  assign flow_present_now = flow_arrives ? flow_entry[FLOW_VALID] : flow_present_q;
+  assign action_now = flow_arrives ? flow_entry[FLOW_ACTION_LSB +: 2] : action_q;
+  assign deciding = flow_arrives | (state == STATE_DECIDE);
+  assign flow_passes = flow_present_now & (action_now == ACTION_PASS || action_now == 2'd3);
+  assign frame_transforms = flow_present_now & ~flow_passes & ~concatenated_q & ~short_payload_q;
 
   always_comb begin
-    if (!flow_present_q) begin
+    if (!flow_present_now) begin
       frame_cause = CAUSE_NO_FLOW;
     end else if (concatenated_q) begin
       frame_cause = CAUSE_CONCATENATED;
@@ -251,9 +279,10 @@ module fhc_parser (
   end
 
   // section header window
-  assign window_offset = offset_q[4:0];
+  // the first section header is taken at its fixed place as the frame starts
+  assign window_offset = (state == STATE_FRAME) ? (vlan_tagged ? 5'd30 : 5'd26) : offset_q[4:0];
   assign window_bytes = window[511 - 8 * window_offset -: 48];
-  assign window_ready = beat0_valid & (offset_q[16:5] == '0)
+  assign window_ready = beat0_valid & ((state == STATE_FRAME) || offset_q[16:5] == '0)
                       & ((6'(window_offset) + 6'd6 <= 6'd32) | beat1_valid | beat0_last);
   assign end4 = 6'(window_offset) + 6'd4;
   assign end6 = 6'(window_offset) + 6'd6;
@@ -266,7 +295,7 @@ module fhc_parser (
   assign header_overrun = remaining_q < 17'(header_length);
 
   assign capture = ~header_captured & window_ready
-                 & (state == STATE_HEAD || state == STATE_FLOW_WAIT || state == STATE_DECIDE
+                 & (state == STATE_FRAME || state == STATE_HEAD || state == STATE_DECIDE
                     || (state == STATE_EXTRACT && !header_overrun));
 
   always_ff @(posedge clk) begin
@@ -289,13 +318,111 @@ module fhc_parser (
   end
 
   // every frame start looks up its flow entry before the frame class is known
-  assign flow_req = (state == STATE_FRAME) & beat0_valid;
-  assign flow_index = eaxc_low;
+  // Flow entries are looked up in frame order as each frame's first beat lands in the ingress FIFO, so that the
+  // entry waits for the parser rather than the parser for the entry. A register access to the flow table goes
+  // first. Every frame whose first beat is in that FIFO holds one slot, so the slots never overflow.
+  typedef struct packed {
+    logic       entry_valid;
+    logic [1:0] action;
+    logic [3:0] width_code;
+    logic       dynamic;
+    logic [8:0] base;
+    logic [8:0] carrier;
+  } flow_slot_t;
+
+  localparam int FLOW_SLOTS = INGRESS_DEPTH;
+  localparam int SLOT_BITS = $clog2(FLOW_SLOTS);
+
+  logic [FLOW_SLOTS-1:0][7:0] flow_slot_index;
+  flow_slot_t [FLOW_SLOTS-1:0] flow_slot;
+  logic [FLOW_SLOTS-1:0]       flow_slot_ready;
+  logic [SLOT_BITS-1:0]        flow_push_pointer;
+  logic [SLOT_BITS-1:0]        flow_request_pointer;
+  logic [SLOT_BITS-1:0]        flow_result_pointer;
+  logic [SLOT_BITS-1:0]        flow_take_pointer;
+  logic [SLOT_BITS:0]          flow_requests_waiting;
+  logic [SLOT_BITS:0]          flow_slots_used;
+  logic                        flow_ready_head;
+  logic                        flow_head_arriving;
+  flow_slot_t                  flow_head;
+
+  // with no request waiting, a landing first beat asks at once, and an entry for the head slot is used as it arrives
+  assign flow_req = ((flow_requests_waiting != '0) | incoming_first) & ~flow_busy;
+  assign flow_index = (flow_requests_waiting != '0) ? flow_slot_index[flow_request_pointer] : incoming_index;
+  assign flow_head_arriving = flow_valid & (flow_result_pointer == flow_take_pointer);
+  assign flow_ready_head = flow_slot_ready[flow_take_pointer] | flow_head_arriving;
+
+  always_comb begin
+    if (flow_slot_ready[flow_take_pointer]) begin
+      flow_head = flow_slot[flow_take_pointer];
+    end else begin
+      flow_head.entry_valid = flow_read[FLOW_VALID];
+      flow_head.action = flow_read[FLOW_ACTION_LSB +: 2];
+      flow_head.width_code = flow_read[FLOW_WIDTH_LSB +: 4];
+      flow_head.dynamic = flow_read[FLOW_DYNAMIC];
+      flow_head.base = flow_read[FLOW_BASE_LSB +: 9];
+      flow_head.carrier = flow_read[FLOW_CARRIER_LSB +: 9];
+    end
+  end
+  assign flow_take = (state == STATE_HEAD) & flow_ready_head & (state_next != STATE_HEAD);
+
+  always_comb begin
+    flow_entry = '0;
+    flow_entry[FLOW_VALID] = flow_head.entry_valid;
+    flow_entry[FLOW_ACTION_LSB +: 2] = flow_head.action;
+    flow_entry[FLOW_WIDTH_LSB +: 4] = flow_head.width_code;
+    flow_entry[FLOW_DYNAMIC] = flow_head.dynamic;
+    flow_entry[FLOW_BASE_LSB +: 9] = flow_head.base;
+    flow_entry[FLOW_CARRIER_LSB +: 9] = flow_head.carrier;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flow_push_pointer <= '0;
+      flow_request_pointer <= '0;
+      flow_result_pointer <= '0;
+      flow_take_pointer <= '0;
+      flow_requests_waiting <= '0;
+      flow_slots_used <= '0;
+      flow_slot_ready <= '0;
+    end else begin
+      flow_push_pointer <= flow_push_pointer + SLOT_BITS'(incoming_first);
+      flow_request_pointer <= flow_request_pointer + SLOT_BITS'(flow_req);
+      flow_result_pointer <= flow_result_pointer + SLOT_BITS'(flow_valid);
+      flow_take_pointer <= flow_take_pointer + SLOT_BITS'(flow_take);
+      flow_requests_waiting <= flow_requests_waiting + (SLOT_BITS + 1)'(incoming_first) - (SLOT_BITS + 1)'(flow_req);
+      flow_slots_used <= flow_slots_used + (SLOT_BITS + 1)'(incoming_first) - (SLOT_BITS + 1)'(flow_take);
+      for (int slot = 0; slot < FLOW_SLOTS; slot++) begin
+        if (flow_take && flow_take_pointer == SLOT_BITS'(slot)) begin
+          flow_slot_ready[slot] <= 1'b0;
+        end else if (flow_valid && flow_result_pointer == SLOT_BITS'(slot)) begin
+          flow_slot_ready[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < FLOW_SLOTS; slot++) begin : flow_queue
+    always_ff @(posedge clk) begin
+      if (incoming_first && flow_push_pointer == SLOT_BITS'(slot)) begin
+        flow_slot_index[slot] <= incoming_index;
+      end
+      if (flow_valid && flow_result_pointer == SLOT_BITS'(slot)) begin
+        flow_slot[slot].entry_valid <= flow_read[FLOW_VALID];
+        flow_slot[slot].action <= flow_read[FLOW_ACTION_LSB +: 2];
+        flow_slot[slot].width_code <= flow_read[FLOW_WIDTH_LSB +: 4];
+        flow_slot[slot].dynamic <= flow_read[FLOW_DYNAMIC];
+        flow_slot[slot].base <= flow_read[FLOW_BASE_LSB +: 9];
+        flow_slot[slot].carrier <= flow_read[FLOW_CARRIER_LSB +: 9];
+      end
+    end
+  end
+
 
   // the first section is looked up while its frame descriptor waits
   assign section_req = (state == STATE_REQUEST)
                      | early_lookup
-                     | ((state == STATE_DECIDE) & frame_transforms & header_captured & ~lookup_issued);
+                     | (deciding & ~flow_arrives & frame_transforms & header_captured & ~lookup_issued);
   assign section_base = flow_arrives ? flow_entry[FLOW_BASE_LSB +: 9] : base_q;
   assign section_index = section_base + header_q[44:36];
 
@@ -329,9 +456,8 @@ module fhc_parser (
     end
   end
 
-  // a dynamic header gives the size before its entry arrives, so the check can run in the entry's cycle
-  assign early_check = (state == STATE_WAIT) & section_valid & dynamic_q;
-  assign section_check = (state == STATE_CHECK) | early_check;
+  assign section_check = state == STATE_CHECK;
+  assign entry_arriving = (state == STATE_WAIT) & section_valid;
 
   always_ff @(posedge clk) begin
     if (section_valid || dynamic_q) begin
@@ -348,16 +474,71 @@ module fhc_parser (
   // section result
   assign remaining_after = 17'(remaining_after_prb_count - 18'(section_bytes));
   assign section_truncated = dynamic_q ? truncated6_q : truncated4_q;
-  assign section_invalid = ~dynamic_q & ~entry_valid_q;
-  assign method_bad = in_method_q > 4'd1;
+  assign entry_valid_now = entry_arriving ? section_entry[SEC_VALID] : entry_valid_q;
+  assign entry_override_now = entry_arriving ? section_entry[SEC_OVERRIDE] : entry_override_q;
+  assign entry_out_code_now = entry_arriving ? section_entry[SEC_OUT_WIDTH_LSB +: 4] : entry_out_code_q;
+  assign in_method_now = entry_arriving ? in_method_select : in_method_q;
+  assign in_width_now = entry_arriving ? in_width_select : in_width_q;
+  assign section_invalid = ~dynamic_q & ~entry_valid_now;
+  assign method_bad = in_method_now > 4'd1;
   assign section_error = header_overrun_q | section_truncated | section_invalid | method_bad | size_overrun_q;
 
-  // the subtraction gets a cycle of its own before the descriptor is pushed
+  // The size check of every width is prepared from the PRB count before the entry arrives, as the bytes left
+  // less the part of the size that the width code's upper two bits give, so that a section is checked and pushed
+  // in the cycle of its entry. STATE_CHECK then moves the offset. A section whose entry came early, or that found
+  // the queue full, is checked from the summed size there, and waits in STATE_FINISH for queue space.
+  always_ff @(posedge clk) begin
+    size_rest[0] <= remaining_after_prb_count;
+    size_rest[1] <= remaining_after_prb_count - 18'({prb_count3_q, 2'd0});
+    size_rest[2] <= remaining_after_prb_count - 18'({prb_count3_q, 3'd0});
+    size_rest[3] <= remaining_after_prb_count - 18'({prb_count9_q, 2'd0});
+    size_low[0] <= '0;
+    size_low[1] <= 14'(prb_count3_q);
+    size_low[2] <= 14'({prb_count3_q, 1'b0});
+    size_low[3] <= 14'(prb_count9_q);
+    full_overrun <= $signed(remaining_after_prb_count) < $signed(18'({prb_count3_q, 4'd0}));
+    full_last <= remaining_after_prb_count == 18'({prb_count3_q, 4'd0});
+    plain_overrun <= $signed(remaining_after_prb_count) < $signed(18'(prb_count47_q));
+    plain_last <= remaining_after_prb_count == 18'(prb_count47_q);
+  end
+
+  always_comb begin
+    if (in_method_select == 4'd0) begin
+      early_size_overrun = plain_overrun;
+      early_last = plain_last;
+    end else if (in_code_select == 4'd0) begin
+      early_size_overrun = full_overrun;
+      early_last = full_last;
+    end else begin
+      early_size_overrun = $signed(size_rest[in_code_select[3:2]]) < $signed({4'd0, size_low[in_code_select[1:0]]});
+      early_last = size_rest[in_code_select[3:2]] == {4'd0, size_low[in_code_select[1:0]]};
+    end
+  end
+
+  assign size_overrun_now = $signed(remaining_after_prb_count) < $signed(18'(section_bytes));
+  assign section_last_now = remaining_after_prb_count == 18'(section_bytes);
+  assign result_header_overrun = (entry_arriving || state == STATE_CHECK) ? header_overrun : header_overrun_q;
+
+  always_comb begin
+    if (entry_arriving) begin
+      result_size_overrun = early_size_overrun;
+      result_last = early_last;
+    end else if (state == STATE_CHECK) begin
+      result_size_overrun = size_overrun_now;
+      result_last = section_last_now;
+    end else begin
+      result_size_overrun = size_overrun_q;
+      result_last = section_last_q;
+    end
+  end
+
+  assign result_error = result_header_overrun | section_truncated | section_invalid | method_bad | result_size_overrun;
+
   always_ff @(posedge clk) begin
     if (section_check) begin
       header_overrun_q <= header_overrun;
-      size_overrun_q <= $signed(remaining_after_prb_count) < $signed(18'(section_bytes));
-      section_last_q <= remaining_after_prb_count == 18'(section_bytes);
+      size_overrun_q <= size_overrun_now;
+      section_last_q <= section_last_now;
     end
   end
 
@@ -366,7 +547,7 @@ module fhc_parser (
       out_code = 4'd0;
       out_method = 1'b0;
     end else begin
-      out_code = (entry_valid_q & entry_override_q) ? entry_out_code_q : flow_width_code_q;
+      out_code = (entry_valid_now & entry_override_now) ? entry_out_code_now : flow_width_code_q;
       out_method = 1'b1;
     end
   end
@@ -383,7 +564,7 @@ module fhc_parser (
       end else begin
         parser_advance = 2'd1;
       end
-    end else if (state == STATE_SKIP && beat0_valid) begin
+    end else if (skipping && beat0_valid) begin
       if (!beat0_last && beat1_valid) begin
         parser_advance = 2'd2;
       end else begin
@@ -392,10 +573,25 @@ module fhc_parser (
     end
   end
 
+  // The frame's remaining beats are skipped from the cycle in which its last descriptor is formed, and no
+  // further once its last beat has gone, because the next frame's beats follow it.
+  assign skipping = (state == STATE_SKIP)
+                  | (((state == STATE_FINISH && (section_error || section_last_q)) || state == STATE_END) & ~tail_gone);
+  assign tail_now = skipping & beat0_valid & (beat0_last | (beat1_valid & beat1_last));
+
+  always_ff @(posedge clk) begin
+    if (rst || state == STATE_FRAME) begin
+      tail_gone <= 1'b0;
+    end else if (tail_now) begin
+      tail_gone <= 1'b1;
+    end
+  end
+
   // descriptor to push
   always_comb begin
     desc_push = 1'b0;
     header_push = 1'b0;
+    run_decide = 1'b0;
     desc_in = '0;
     desc_in.vlan = vlan_q;
     desc_in.message_end = message_end;
@@ -409,62 +605,28 @@ module fhc_parser (
 
       STATE_HEAD: begin
         desc_in.kind = DESC_FRAME;
-        if (not_iq_q) begin
-          desc_in.frame_class = CLASS_PASS;
-          desc_push = desc_space;
-        end else if (short_iq_q) begin
-          desc_in.frame_class = CLASS_DROP;
-          desc_in.cause = CAUSE_TRUNCATED;
-          desc_push = desc_space;
-        end
-        if (!not_iq_q && !short_iq_q) begin
-          state_next = STATE_FLOW_WAIT;
-        end else if (desc_space) begin
-          state_next = STATE_SKIP;
-        end
-      end
-
-      STATE_FLOW_WAIT: begin
-        if (flow_valid) begin
-          state_next = STATE_DECIDE;
-        end
-      end
-
-      STATE_DECIDE: begin
-        desc_in.kind = DESC_FRAME;
-        if (flow_passes) begin
+        if (!flow_ready_head) begin
+          state_next = STATE_HEAD;
+        end else if (not_iq_q) begin
           desc_in.frame_class = CLASS_PASS;
           desc_push = desc_space;
           if (desc_space) begin
             state_next = STATE_SKIP;
           end
-        end else if (!frame_transforms) begin
+        end else if (short_iq_q) begin
           desc_in.frame_class = CLASS_DROP;
-          desc_in.check_length = 1'b1;
-          desc_in.cause = frame_cause;
+          desc_in.cause = CAUSE_TRUNCATED;
           desc_push = desc_space;
           if (desc_space) begin
             state_next = STATE_SKIP;
           end
         end else begin
-          desc_in.frame_class = CLASS_TRANSFORM;
-          desc_in.check_length = 1'b1;
-          desc_push = desc_space & header_space;
-          header_push = desc_space & header_space;
-          if (desc_space && header_space) begin
-            if (remaining_q == '0) begin
-              state_next = STATE_END;
-            end else if (section_req) begin
-              state_next = STATE_WAIT;
-            end else if (lookup_issued && (section_ready || section_valid)) begin
-              state_next = STATE_CHECK;
-            end else if (lookup_issued) begin
-              state_next = STATE_WAIT;
-            end else begin
-              state_next = STATE_EXTRACT;
-            end
-          end
+          run_decide = 1'b1;
         end
+      end
+
+      STATE_DECIDE: begin
+        run_decide = 1'b1;
       end
 
       STATE_EXTRACT: begin
@@ -490,22 +652,10 @@ module fhc_parser (
         state_next = STATE_WAIT;
       end
 
-      STATE_WAIT: begin
-        if (early_check) begin
-          state_next = STATE_FINISH;
-        end else if (section_valid) begin
-          state_next = STATE_CHECK;
-        end
-      end
-
-      STATE_CHECK: begin
-        state_next = STATE_FINISH;
-      end
-
-      STATE_FINISH: begin
-        desc_push = desc_space;
+      STATE_WAIT, STATE_CHECK, STATE_FINISH: begin
+        desc_push = desc_space & ~(state == STATE_WAIT && !section_valid) & ~(state == STATE_CHECK && pushed_early);
         desc_in.kind = DESC_END;
-        if (header_overrun_q) begin
+        if (result_header_overrun) begin
           desc_in.cause = CAUSE_OVERRUN;
         end else if (section_truncated) begin
           desc_in.cause = CAUSE_TRUNCATED;
@@ -513,7 +663,7 @@ module fhc_parser (
           desc_in.cause = CAUSE_SECTION_INVALID;
         end else if (method_bad) begin
           desc_in.cause = CAUSE_METHOD;
-        end else if (size_overrun_q) begin
+        end else if (result_size_overrun) begin
           desc_in.cause = CAUSE_OVERRUN;
         end else begin
           desc_in.kind = DESC_SECTION;
@@ -523,16 +673,20 @@ module fhc_parser (
           end
           desc_in.dynamic = dynamic_q;
           desc_in.prb_count = prb_count_q;
-          desc_in.in_method = in_method_q[0];
-          desc_in.in_width = (in_method_q == 4'd0) ? 5'd16 : in_width_q;
+          desc_in.in_method = in_method_now[0];
+          desc_in.in_width = (in_method_now == 4'd0) ? 5'd16 : in_width_now;
           desc_in.out_method = out_method;
           desc_in.out_width = out_width;
-          desc_in.last = section_last_q;
+          desc_in.last = result_last;
         end
-        if (desc_space) begin
-          if (section_error) begin
-            state_next = STATE_SKIP;
-          end else if (section_last_q) begin
+        if (state == STATE_WAIT) begin
+          state_next = section_valid ? STATE_CHECK : STATE_WAIT;
+        end else if (!desc_space && !(state == STATE_CHECK && pushed_early)) begin
+          state_next = STATE_FINISH;
+        end else begin
+          if (result_error) begin
+            state_next = (tail_gone || tail_now) ? STATE_FRAME : STATE_SKIP;
+          end else if (result_last) begin
             state_next = STATE_END;
           end else begin
             state_next = STATE_EXTRACT;
@@ -545,7 +699,7 @@ module fhc_parser (
         desc_in.cause = CAUSE_NONE;
         desc_push = desc_space;
         if (desc_space) begin
-          state_next = STATE_SKIP;
+          state_next = (tail_gone || tail_now) ? STATE_FRAME : STATE_SKIP;
         end
       end
 
@@ -559,6 +713,41 @@ module fhc_parser (
         state_next = STATE_FRAME;
       end
     endcase
+
+    // frame decision, from the flow entry in the cycle it is taken or from the held fields after a wait
+    if (run_decide) begin
+      desc_in.kind = DESC_FRAME;
+      if (flow_passes) begin
+        desc_in.frame_class = CLASS_PASS;
+        desc_push = desc_space;
+        state_next = desc_space ? STATE_SKIP : STATE_DECIDE;
+      end else if (!frame_transforms) begin
+        desc_in.frame_class = CLASS_DROP;
+        desc_in.check_length = 1'b1;
+        desc_in.cause = frame_cause;
+        desc_push = desc_space;
+        state_next = desc_space ? STATE_SKIP : STATE_DECIDE;
+      end else begin
+        desc_in.frame_class = CLASS_TRANSFORM;
+        desc_in.check_length = 1'b1;
+        desc_push = desc_space & header_space;
+        header_push = desc_space & header_space;
+        state_next = STATE_DECIDE;
+        if (desc_space && header_space) begin
+          if (remaining_q == '0) begin
+            state_next = STATE_END;
+          end else if (section_req) begin
+            state_next = STATE_WAIT;
+          end else if (lookup_issued && (section_ready || section_valid)) begin
+            state_next = STATE_CHECK;
+          end else if (lookup_issued) begin
+            state_next = STATE_WAIT;
+          end else begin
+            state_next = STATE_EXTRACT;
+          end
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -573,8 +762,7 @@ module fhc_parser (
   always_ff @(posedge clk) begin
     if (state == STATE_FRAME) begin
       offset_q <= vlan_tagged ? 17'd30 : 17'd26;
-    end else if (state == STATE_HEAD) begin
-      remaining_q <= 17'(payload_size_q) - 17'd8;
+      remaining_q <= 17'(payload_size) - 17'd8;
     end else if (section_check) begin
       offset_q <= offset_after_prb_count + 17'(section_bytes);
       remaining_q <= remaining_after;
@@ -584,18 +772,28 @@ module fhc_parser (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || state == STATE_FRAME || section_check) begin
+    if (rst) begin
       header_captured <= 1'b0;
     end else if (capture) begin
       header_captured <= 1'b1;
+    end else if (state == STATE_FRAME || section_check) begin
+      header_captured <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst || state == STATE_FRAME) begin
       lookup_issued <= 1'b0;
-    end else if (early_lookup || (state == STATE_DECIDE && section_req)) begin
+    end else if (section_req && deciding) begin
       lookup_issued <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pushed_early <= 1'b0;
+    end else begin
+      pushed_early <= entry_arriving & desc_space;
     end
   end
 

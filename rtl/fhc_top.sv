@@ -96,6 +96,8 @@ module fhc_top
   logic [1:0]            parser_beat_malformed;
   logic [1:0]            parser_advance;
   logic [3:0]            parser_beats_ahead;
+  logic                  incoming_first;
+  logic [7:0]            incoming_index;
   logic [2:0]            head_beat_valid;
   logic [2:0][255:0]     head_beat_data;
   logic [2:0]            head_beat_last;
@@ -124,6 +126,8 @@ module fhc_top
     .parser_beat_malformed    (parser_beat_malformed),
     .parser_advance           (parser_advance),
     .parser_beats_ahead       (parser_beats_ahead),
+    .incoming_first           (incoming_first),
+    .incoming_index           (incoming_index),
     .head_beat_valid          (head_beat_valid),
     .head_beat_data           (head_beat_data),
     .head_beat_last           (head_beat_last),
@@ -139,6 +143,7 @@ module fhc_top
   logic [7:0]    flow_index;
   logic [63:0]   flow_entry;
   logic          flow_valid;
+  logic          flow_busy;
   logic          section_req;
   logic [8:0]    section_index;
   logic [63:0]   section_entry;
@@ -159,11 +164,14 @@ module fhc_top
     .parser_beat_last         (parser_beat_last),
     .parser_beat_count        (parser_beat_count),
     .parser_beat_frame_length (parser_beat_frame_length[0]),
+    .incoming_first           (incoming_first),
+    .incoming_index           (incoming_index),
     .parser_advance           (parser_advance),
     .flow_req                 (flow_req),
     .flow_index               (flow_index),
-    .flow_entry               (flow_entry),
+    .flow_read                (flow_entry),
     .flow_valid               (flow_valid),
+    .flow_busy                (flow_busy),
     .section_req              (section_req),
     .section_index            (section_index),
     .section_entry            (section_entry),
@@ -193,6 +201,7 @@ module fhc_top
     .flow_index    (flow_index),
     .flow_entry    (flow_entry),
     .flow_valid    (flow_valid),
+    .flow_busy     (flow_busy),
     .section_req   (section_req),
     .section_index (section_index),
     .section_entry (section_entry),

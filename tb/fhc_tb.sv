@@ -39,6 +39,7 @@ module fhc_tb;
   localparam int SPECIAL_CORE_RESET_IN_CLEAR = 9;
   localparam int SPECIAL_STALL_STATUS = 10;
   localparam int SPECIAL_CORE_RESET_AFTER = 11;
+  localparam int SPECIAL_RATE = 12;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -143,6 +144,8 @@ module fhc_tb;
   bit measure_started = 1'b0;
   longint measure_first = 0;
   longint measure_last = 0;
+  longint measure_prbs = 0;
+  int measure_frames = 0;
   int stall_left = 0;
   int ready_left = 0;
   int apb_reset_cycles = 0;
@@ -215,8 +218,9 @@ module fhc_tb;
   // watchdogs
   always @(posedge clk) begin
     if (judging && cycle - last_progress > PROGRESS_LIMIT) begin
-      fail_now($sformatf("watchdog: no transfer on any port for %0d clk cycles while waiting for %s",
-                         PROGRESS_LIMIT, waiting_for));
+      fail_now({$sformatf("watchdog: no transfer on any port for %0d clk cycles while waiting for %s",
+                          PROGRESS_LIMIT, waiting_for),
+                $sformatf(" (s_axis_tready %b, m_axis_tvalid %b)", s_axis_tready, m_axis_tvalid)});
     end
   end
 
@@ -349,7 +353,12 @@ module fhc_tb;
           if (receive_beat == 0 && (record[127:112] & FLAG_MEASURED) != 0) begin
             if (!measure_started) begin
               measure_first = cycle;
+              measure_prbs = 0;
+              measure_frames = 0;
+            end else begin
+              measure_prbs += record[111:96];
             end
+            measure_frames++;
             measure_started = 1'b1;
             measure_last = cycle;
           end
@@ -785,6 +794,42 @@ module fhc_tb;
     $display("FIGURE lanes %0d", read_data[7:0]);
   endtask
 
+  // a group of back-to-back frames is held to 24 / LANES cycles a PRB, with 2 cycles in all for the bank phase
+  task automatic frame_rate(input int group);
+    logic [31:0] read_data;
+    bit error;
+    bit done;
+    int wait_cycles;
+    int lanes;
+    longint cycles;
+    real goal;
+    bit met;
+    string name;
+    name = $sformatf("%c", 8'(97 + group));
+    waiting_for = $sformatf("the rate of frame group %s", name);
+    apb_transfer(1'b0, ID_ADDRESS, '0, read_data, error, done, wait_cycles);
+    lanes = read_data[7:0];
+    if (error || read_data[31:8] != ID_NAME || (lanes != 8 && lanes != 12)) begin
+      report_error($sformatf("ID register %h pslverr %b", read_data, error));
+      return;
+    end
+    if (!measure_started || measure_frames < 2 || measure_prbs == 0) begin
+      report_error($sformatf("frame group %s: %0d measured frames left the egress", name, measure_frames));
+      measure_started = 1'b0;
+      return;
+    end
+    cycles = measure_last - measure_first;
+    goal = 24.0 / real'(lanes);
+    met = real'(cycles) <= goal * real'(measure_prbs) + 2.0;
+    $display("frame rate %s: %0d frames, %0d PRBs over %0d cycles, %0.4f cycles a PRB, goal %0.4f at %0d lanes, %s",
+             name, measure_frames, measure_prbs, cycles, real'(cycles) / real'(measure_prbs), goal,
+             lanes, met ? "pass" : "fail");
+    if (!met) begin
+      report_error($sformatf("frame group %s missed %0.4f cycles a PRB", name, goal));
+    end
+    measure_started = 1'b0;
+  endtask
+
   task automatic special(input int code, input int argument);
     case (code)
       SPECIAL_FIGURES: figures();
@@ -798,6 +843,7 @@ module fhc_tb;
       SPECIAL_CORE_RESET_IN_CLEAR: core_reset_in_clear();
       SPECIAL_STALL_STATUS: stall_status();
       SPECIAL_CORE_RESET_AFTER: core_reset_after(argument);
+      SPECIAL_RATE: frame_rate(argument);
       default: fail_now($sformatf("unknown special step %0d", code));
     endcase
   endtask
@@ -904,6 +950,8 @@ module fhc_tb;
       "reset_apb": test_number = 7;
       "reset_both": test_number = 8;
       "stag": test_number = 9;
+      "truncated": test_number = 10;
+      "frame_rate": test_number = 11;
       default: fail_now($sformatf("unknown test '%s'", test_name));
     endcase
     phase = 0.37 * PCLK_PERIOD * test_number;

@@ -35,6 +35,7 @@ SPECIAL_APB_RESET_IN_CLEAR = 8
 SPECIAL_CORE_RESET_IN_CLEAR = 9
 SPECIAL_STALL_STATUS = 10
 SPECIAL_CORE_RESET_AFTER = 11
+SPECIAL_RATE = 12
 
 # mode bits
 MODE_INGRESS_GAPS = 1
@@ -1033,7 +1034,162 @@ def stag():
     return run
 
 
-RUNS = (workload, backpressure, discards, saturation, tables_run, reset_core, reset_apb, reset_both, stag)
+# truncated frames
+
+CUT_EXPAND_FLOW = 20
+CUT_FLOW = 30
+CUT_DYNAMIC_EXPAND_FLOW = 0x50
+CUT_DYNAMIC_FLOW = 0x51
+
+
+def message(first_byte, pc_id, sequence, application, body, tag=None):
+    common = bytes([first_byte, 0]) + (8 + len(body)).to_bytes(2, 'big')
+    fields = pc_id.to_bytes(2, 'big') + sequence.to_bytes(2, 'big') + application.to_bytes(4, 'big')
+    return ethernet(tag) + common + fields + body
+
+
+def truncated():
+    run = Run('truncated', 10)
+    rng = run.rng
+    run.flow(CUT_EXPAND_FLOW, 1, model.ACTION_EXPAND, 16, False, 0)
+    run.section_entry(0, 1, model.METHOD_BFP, 11)
+    run.flow(CUT_FLOW, 1, model.ACTION_RECOMPRESS, 4, False, 0)
+    run.section_entry(1, 1, model.METHOD_BFP, 9)
+    run.section_entry(2, 1, model.METHOD_BFP, 16)
+    run.section_entry(3, 1, model.METHOD_NONE, 16)
+    expand_flow(run, CUT_DYNAMIC_EXPAND_FLOW, base=0)
+    recompress_flow(run, CUT_DYNAMIC_FLOW, 7, base=0)
+
+    def cut_frame(length, tag=None):
+        # one 11-bit PRB behind a static header, ending at E = h + 50
+        prb = make_prb(rng, model.METHOD_BFP, 11)
+        data = message(0x80, 0x0014, 0xAAAA, 0x10203040, section(0, [prb], False), tag)
+        assert len(data) == (68 if tag else 64) and length < len(data)
+        return data[:length]
+
+    def next_frame():
+        prbs = make_prbs(rng, 2, model.METHOD_BFP, 9)
+        data = message(0x40, 0x771E, 0x5555, 0x10203040, section(1, prbs, False))
+        assert len(data) == 86
+        return data
+
+    def discarded(index):
+        assert run.frames[index]['cause'] == 'truncated', index
+
+    def checked():
+        run.drain()
+        run.check_counters()
+
+    # a cut expand frame, then a recompressed frame that must keep its own header
+    discarded(run.frame(cut_frame(32)))
+    second = next_frame()
+    output = model.process_frame(to_beats(second), run.tables).output
+    assert output[12:26] == bytes.fromhex('AEFE40000026771E555510203040')
+    run.frame(second)
+    checked()
+
+    # tagged, so that a leaked header would also carry the tag
+    for tag in TAGS[1:]:
+        for length in (40, 41, 44, 48, 52, 56, 60, 63):
+            discarded(run.frame(cut_frame(length, tag)))
+            run.frame(next_frame())
+        checked()
+
+    # every flow kind and tag, the first PRB cut at its start, after one byte, halfway and one byte short
+    followers = (
+        lambda tag: next_frame(),
+        lambda tag: static_frame(run, CUT_FLOW, 0, [(1, 3), (2, 4)], tag),
+        lambda tag: dynamic_frame(run, CUT_DYNAMIC_FLOW, [(5, model.METHOD_BFP, 12)], tag),
+        lambda tag: dynamic_frame(run, CUT_DYNAMIC_EXPAND_FLOW, [(4, model.METHOD_NONE, 16)], tag),
+        lambda tag: other_frame(run, 70, tag=tag),
+        lambda tag: padded_frame(run, CUT_DYNAMIC_FLOW, tag),
+    )
+    count = 0
+    for flow_index in (CUT_EXPAND_FLOW, CUT_FLOW, CUT_DYNAMIC_EXPAND_FLOW, CUT_DYNAMIC_FLOW):
+        dynamic = flow_index in (CUT_DYNAMIC_EXPAND_FLOW, CUT_DYNAMIC_FLOW)
+        for tag in TAGS:
+            if dynamic:
+                sections = [(rng.randrange(1, 6), rng.choice((0, 1)), rng.randrange(1, 17))
+                            for _ in range(rng.randrange(1, 3))]
+                data = dynamic_frame(run, flow_index, sections, tag)
+                size = prb_size(*sections[0][1:])
+            else:
+                sections = [(section_id, rng.randrange(1, 6)) for section_id in rng.sample(range(4), 2)]
+                data = static_frame(run, flow_index, 0, sections, tag)
+                entry = model.decode_section(run.tables.section[sections[0][0]])
+                size = prb_size(entry.in_method, entry.in_width)
+            start = (18 if tag else 14) + 12 + (6 if dynamic else 4)
+            for cut in (0, 1, size // 2, size - 1):
+                discarded(run.frame(data[:start + cut]))
+                run.frame(followers[count % len(followers)](rng.choice(TAGS)))
+                count += 1
+        checked()
+
+    # rounds of a cut tagged frame, a recompressed frame and a short frame, back to back, then with gaps
+    for bits in (0, MODE_INGRESS_GAPS | MODE_EGRESS_RANDOM):
+        run.mode(bits)
+        for length in list(range(36, 60, 2)) + [59]:
+            discarded(run.frame(cut_frame(length, model.ETHERTYPE_VLAN)))
+            run.frame(next_frame())
+            run.frame(other_frame(run, 70))
+        checked()
+    run.mode(0)
+    counters = run.counters
+    assert counters.frames_in == counters.frames_out + sum(counters.discards.values())
+    return run
+
+
+# frame boundaries at the engine rate
+
+RATE_FLOW = 0x60
+RATE_DYNAMIC_FLOW = 0x61
+RATE_EXPAND_FLOW = 0x62
+RATE_BASE = 120
+
+
+def frame_rate():
+    run = Run('frame_rate', 11)
+    run.flow(RATE_FLOW, 1, model.ACTION_RECOMPRESS, 9, False, RATE_BASE)
+    run.flow(RATE_DYNAMIC_FLOW, 1, model.ACTION_RECOMPRESS, 9, True, RATE_BASE)
+    run.flow(RATE_EXPAND_FLOW, 1, model.ACTION_EXPAND, 16, False, RATE_BASE)
+    for section_id in range(4):
+        run.section_entry(RATE_BASE + section_id, 1, model.METHOD_BFP, 16)
+
+    # frames, flow, PRBs of each section, input width, tagged
+    cases = (
+        (20, RATE_FLOW, [4], 16, False),
+        (20, RATE_DYNAMIC_FLOW, [4], 16, False),
+        (18, RATE_FLOW, [4, 4], 16, False),
+        (18, RATE_FLOW, [8], 16, False),
+        (16, RATE_FLOW, [16], 16, False),
+        (16, RATE_FLOW, [4, 4, 4, 4], 16, False),
+        (20, RATE_DYNAMIC_FLOW, [4], 4, False),
+        (20, RATE_FLOW, [4], 16, True),
+        (20, RATE_EXPAND_FLOW, [4], 16, False),
+    )
+    for number, (frames, flow_index, counts, width, tagged) in enumerate(cases):
+        for position in range(frames):
+            tag = TAGS[1 + position % 2] if tagged else None
+            if flow_index == RATE_DYNAMIC_FLOW:
+                data = dynamic_frame(run, flow_index, [(count, model.METHOD_BFP, width) for count in counts], tag)
+            else:
+                data = static_frame(run, flow_index, RATE_BASE, list(enumerate(counts)), tag)
+            frame = run.frames[run.frame(data, measured=True)]
+            assert frame['sent'] and frame['prbs'] == sum(counts)
+            # the streams must keep up with the engine at 12 lanes, so that only the engine sets the rate
+            limit = frame['prbs'] * PLAN_CYCLES_PER_PRB
+            if frame['in_beats'] > limit or frame['out_beats'] > limit:
+                raise RuntimeError(f'frame rate case {number}: a stream is slower than the engine')
+        if number == 0:
+            assert len(data) == 226 and frame['in_beats'] == 8
+        run.drain()
+        run.special(SPECIAL_RATE, number)
+    run.check_counters()
+    return run
+
+
+RUNS = (workload, backpressure, discards, saturation, tables_run, reset_core, reset_apb, reset_both, stag,
+        truncated, frame_rate)
 
 
 def main():
