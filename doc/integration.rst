@@ -116,6 +116,10 @@ every register and SRAM clock pin eight buffer or gate stages from the pin
 (the specification, section Clock tree), and ``pclk`` has a small tree of
 its own in the south-west corner.
 
+In functional mode either clock may be stopped while its reset is not
+asserted and no APB access is in progress. The block goes on when the clock
+runs again.
+
 The constraints drive every input, the clock pins included, from a
 ``BUFx2_ASAP7_75t_R`` whose own input has a 0 ps transition, so the edge at
 each pin is that cell's output into the pin's load. The insertion delays in
@@ -214,10 +218,10 @@ Within 5 ``clk`` cycles of ``rst_n`` falling, ``s_axis_tready`` and
 falling, ``apb_pready`` and ``apb_pslverr`` are low. When ``rst_n`` is
 released, a clear engine writes zero to every table entry in 256 ``clk``
 cycles (228 ns). ``s_axis_tready`` stays low until the clear has ended, and
-register accesses wait for it with ``apb_pready`` low. Every flow and section
-entry is then invalid, so software must reload the tables after every core
-reset. Until it has, IQ frames are discarded and other frames are passed
-through.
+rises at most 261 ``clk`` cycles after ``rst_n`` rises. Register accesses
+wait for the clear with ``apb_pready`` low. Every flow and section entry is
+then invalid, so software must reload the tables after every core reset.
+Until it has, IQ frames are discarded and other frames are passed through.
 
 A core reset drops every frame in the block. The stream neighbours of each
 instance must follow these rules:
@@ -235,8 +239,10 @@ instance must follow these rules:
   their own. Beats accepted in the first cycles of the reset are lost with
   their frame. The source may lower ``s_axis_tvalid`` during the reset.
 
-While the core is in reset, the bridge answers every APB access at once with
-``apb_pslverr``. An APB reset alone clears only the bridge and leaves
+While the core is in reset, the bridge answers every APB access with
+``apb_pslverr`` and sends no request to the core. ``apb_pready`` and
+``apb_pslverr`` are high in the third ``pclk`` cycle after the setup cycle
+(two wait states). An APB reset alone clears only the bridge and leaves
 traffic, tables and counters untouched. The outcome of an access cut by
 either reset is given in the Interface document, section Resets and register
 accesses. The chains that set the minimum length are derived in the

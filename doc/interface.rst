@@ -210,14 +210,17 @@ lowers the acknowledge. ``apb_pready`` stays low in the access phase until
 the acknowledge has returned. The bridge starts no new request while the
 acknowledge of the last one is still high.
 
-Outside the table clear, every access ends within 8 ``pclk`` cycles of its
-setup phase. An access answered with ``apb_pslverr`` returns read data 0 and
-writes nothing. The error is given for these accesses:
+Outside the table clear, ``apb_pready`` is high at the latest in the eighth
+``pclk`` cycle after the setup cycle. An access answered with
+``apb_pslverr`` returns read data 0 and writes nothing. The error is given
+for these accesses:
 
 - an address that the map below does not name, or one with ``apb_paddr``
   bits 1 and 0 not zero
 - a write to a read-only register
-- any access while the bridge sees the core in reset, answered at once
+- any access while the bridge sees the core in reset, answered without a
+  request to the core, with ``apb_pready`` and ``apb_pslverr`` high in the
+  third ``pclk`` cycle after the setup cycle (two wait states)
 
 Registers
 =========
@@ -261,8 +264,9 @@ Registers
      - STATUS
      - RO
      - 1
-     - bit 0 is high when no committed frame is waiting and none is being
-       written into the output buffer
+     - bit 0 is high when no frame is being written into the output buffer
+       and every committed frame has left the egress port, its last beat
+       taken
    * - 0x2008
      - CONTROL
      - W
@@ -318,11 +322,11 @@ Table access
 Writing a low word stores the data in one staging register, which both
 tables share, and writes nothing to a table. Writing a high word writes
 the high word and the staging register together as one 64-bit entry at the
-high word's address. So a pair of writes to one entry, low word first,
-changes the entry in one step, and a high word written with no low word
-since the last core reset writes a low word of zero. A read returns the
-addressed half of the entry as it is stored, and leaves the staging
-register alone.
+high word's address, and leaves the staging register as it is. So a pair of
+writes to one entry, low word first, changes the entry in one step, and a
+high word written with no low word since the last core reset writes a low
+word of zero. A read returns the addressed half of the entry as it is
+stored, and leaves the staging register alone.
 
 .. list-table:: Flow entry
    :header-rows: 1
@@ -433,7 +437,9 @@ not at all. The table gives the outcome for each reset in each phase.
    * - ``rst_n``
      - idle
      - No access is cut. Accesses that start while the bridge sees the
-       core in reset are answered at once with ``apb_pslverr``.
+       core in reset are answered with ``apb_pslverr`` in the third
+       ``pclk`` cycle after the setup cycle (two wait states), and no
+       request goes to the core.
    * - ``rst_n``
      - request raised
      - The access is answered with ``apb_pslverr`` and the request is
@@ -487,10 +493,10 @@ Each reset must be held low for at least 32 ``pclk`` cycles (320 ns) with
 both ``clk`` and ``pclk`` running. The resets may be asserted and released
 at any time, alone or together, and are synchronized inside the block.
 After a core reset the block accepts no beat until the table clear has
-ended, 256 ``clk`` cycles after the reset is released inside the block.
-Every table entry is then invalid, so software must reload the tables after
-each core reset. Until then IQ frames are discarded and other frames are
-passed through.
+ended, and ``s_axis_tready`` rises at most 261 ``clk`` cycles after
+``rst_n`` rises. Every table entry is then invalid, so software must reload
+the tables after each core reset. Until then IQ frames are discarded and
+other frames are passed through.
 
 Stream sources and receivers
 ----------------------------

@@ -141,9 +141,11 @@ zero on output. Any other method is rejected.
 Frame decisions
 ---------------
 
-Each frame is decided by the first of these rules that applies. The flow
-entry is the one at the index in byte h+5, and the section entry of a
-section is the one at index (section base + sectionId) mod 512.
+Rules 1 to 9 are taken in order, and the first that applies decides the
+frame. Rule 10 then discards a frame to be passed through or transformed
+whose output is too long. The flow entry is the one at the index in byte
+h+5, and the section entry of a section is the one at index (section base +
+sectionId) mod 512.
 
 1. A beat other than the last with ``tkeep`` not all ones, or a last beat
    whose ``tkeep`` is not 2^n - 1 for n from 1 to 32, makes the frame
@@ -274,7 +276,8 @@ Interface document.
    * - Counter
      - Counts
    * - frames_in
-     - every frame whose last beat was accepted at the ingress
+     - every frame whose last beat was accepted at the ingress, counted 3
+       ``clk`` cycles after that beat is accepted
    * - frames_out
      - every frame committed to the output buffer, pass-through frames
        included
@@ -572,9 +575,11 @@ A core reset drops every frame in the block, committed or not, and clears
 the counters, the staging register and CONTROL. The egress frame being sent
 is cut without ``tlast``, and ``s_axis_tready`` is low for the whole reset,
 so an ingress frame whose first beats were accepted is lost. The APB bridge
-is told that the core is in reset and answers every access at once with an
-error, without a request. An access already waiting for its acknowledge is
-answered with an error and its request is withdrawn.
+is told that the core is in reset. It answers every access with an error
+and without a request to the core, raising ``apb_pready`` and
+``apb_pslverr`` in the third ``pclk`` cycle after the setup cycle (two wait
+states). An access already waiting for its acknowledge is answered with an
+error and its request is withdrawn.
 
 When the reset ends, the clear engine writes zero to every table word, so
 every flow and section entry is invalid. Register accesses wait during the
