@@ -99,7 +99,6 @@ module fhc_parser (
   logic          tail_now;
   logic          tail_gone;
   logic          flow_arrives;
-  logic          flow_transforms;
   logic          early_lookup;
   logic [8:0]    carrier_now;
   logic [8:0]    section_base;
@@ -253,11 +252,7 @@ module fhc_parser (
 
   // the first section is looked up as the flow entry arrives when its header is already captured
   assign flow_arrives = (state == STATE_HEAD) & flow_ready_head & ~not_iq_q & ~short_iq_q;
-  assign flow_transforms = flow_entry[FLOW_VALID]
-                         & (flow_entry[FLOW_ACTION_LSB +: 2] == ACTION_EXPAND
-                            || flow_entry[FLOW_ACTION_LSB +: 2] == ACTION_RECOMPRESS)
-                         & ~concatenated_q & ~short_payload_q;
-  assign early_lookup = flow_arrives & flow_transforms & header_captured;
+  assign early_lookup = flow_arrives & frame_transforms & header_captured;
 
   // the frame is decided in the cycle in which its flow entry arrives, or later from the held fields
   assign flow_present_now = flow_arrives ? flow_entry[FLOW_VALID] : flow_present_q;
@@ -460,7 +455,7 @@ module fhc_parser (
   assign entry_arriving = (state == STATE_WAIT) & section_valid;
 
   always_ff @(posedge clk) begin
-    if (section_valid || dynamic_q) begin
+    if (section_valid) begin
       if (in_method_select == 4'd0) begin
         section_bytes <= prb_count47_q;
       end else if (in_code_select == 4'd0) begin
