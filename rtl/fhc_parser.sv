@@ -133,6 +133,13 @@ module fhc_parser (
   logic [5:0]    end6;
   logic          truncated4;
   logic          truncated6;
+  logic          section_truncated4;
+  logic          section_truncated6;
+  logic [47:0]   first_bytes;
+  logic          first_truncated4;
+  logic          first_truncated6;
+  logic          first_ready;
+  logic [47:0]   capture_bytes;
 
   // section entry, taken on section_valid
   logic [3:0]    in_code_select;
@@ -168,10 +175,11 @@ module fhc_parser (
   logic [3:0]    entry_out_code_now;
   logic [3:0]    in_method_now;
   logic [4:0]    in_width_now;
-  logic [3:0][17:0] size_rest;
-  logic [3:0][13:0] size_low;
-  logic          full_overrun;
-  logic          full_last;
+  logic [15:0][14:0] code_high;
+  logic [15:0][14:0] code_low;
+  logic [15:0][14:0] code_bytes;
+  logic [15:0]   code_overrun;
+  logic [15:0]   code_last;
   logic          plain_overrun;
   logic          plain_last;
   logic          early_size_overrun;
@@ -274,17 +282,30 @@ module fhc_parser (
   end
 
   // section header window
-  // the first section header is taken at its fixed place as the frame starts
-  assign window_offset = (state == STATE_FRAME) ? (vlan_tagged ? 5'd30 : 5'd26) : offset_q[4:0];
+  assign window_offset = offset_q[4:0];
   assign window_bytes = window[511 - 8 * window_offset -: 48];
-  assign window_ready = beat0_valid & ((state == STATE_FRAME) || offset_q[16:5] == '0)
-                      & ((6'(window_offset) + 6'd6 <= 6'd32) | beat1_valid | beat0_last);
   assign end4 = 6'(window_offset) + 6'd4;
   assign end6 = 6'(window_offset) + 6'd6;
-  assign truncated4 = beat0_last ? (end4 > parser_beat_count[0])
-                                 : ((end4 > 6'd32) & beat1_last & (end4 - 6'd32 > parser_beat_count[1]));
-  assign truncated6 = beat0_last ? (end6 > parser_beat_count[0])
-                                 : ((end6 > 6'd32) & beat1_last & (end6 - 6'd32 > parser_beat_count[1]));
+  assign section_truncated4 = beat0_last ? (end4 > parser_beat_count[0])
+                                         : ((end4 > 6'd32) & beat1_last & (end4 - 6'd32 > parser_beat_count[1]));
+  assign section_truncated6 = beat0_last ? (end6 > parser_beat_count[0])
+                                         : ((end6 > 6'd32) & beat1_last & (end6 - 6'd32 > parser_beat_count[1]));
+
+  // The first section header is taken at its fixed place as the frame starts, from bytes 26 to 31, or 30 to 35
+  // behind a tag, where the last four need the second beat or a frame that ends in the first.
+  assign first_bytes = vlan_tagged ? window[511 - 8 * 30 -: 48] : window[511 - 8 * 26 -: 48];
+  assign first_truncated4 = vlan_tagged ? (beat0_last | (beat1_last & (parser_beat_count[1] < 6'd2)))
+                                        : (beat0_last & (parser_beat_count[0] < 6'd30));
+  assign first_truncated6 = vlan_tagged ? (beat0_last | (beat1_last & (parser_beat_count[1] < 6'd4)))
+                                        : (beat0_last & (parser_beat_count[0] < 6'd32));
+  assign first_ready = beat0_valid & (~vlan_tagged | beat1_valid | beat0_last);
+
+  assign window_ready = (state == STATE_FRAME)
+                      ? first_ready
+                      : beat0_valid & (offset_q[16:5] == '0) & ((6'(window_offset) + 6'd6 <= 6'd32) | beat1_valid | beat0_last);
+  assign capture_bytes = (state == STATE_FRAME) ? first_bytes : window_bytes;
+  assign truncated4 = (state == STATE_FRAME) ? first_truncated4 : section_truncated4;
+  assign truncated6 = (state == STATE_FRAME) ? first_truncated6 : section_truncated6;
 
   assign header_length = dynamic_q ? 3'd6 : 3'd4;
   assign header_overrun = remaining_q < 17'(header_length);
@@ -295,7 +316,7 @@ module fhc_parser (
 
   always_ff @(posedge clk) begin
     if (capture) begin
-      header_q <= window_bytes;
+      header_q <= capture_bytes;
       truncated4_q <= truncated4;
       truncated6_q <= truncated6;
     end
@@ -336,30 +357,52 @@ module fhc_parser (
   logic [SLOT_BITS-1:0]        flow_result_pointer;
   logic [SLOT_BITS-1:0]        flow_take_pointer;
   logic [SLOT_BITS:0]          flow_requests_waiting;
-  logic [SLOT_BITS:0]          flow_slots_used;
   logic                        flow_ready_head;
   logic                        flow_head_arriving;
+  logic                        flow_next_arriving;
+  logic [SLOT_BITS-1:0]        flow_next_pointer;
+  flow_slot_t                  flow_arrival;
   flow_slot_t                  flow_head;
+  flow_slot_t                  flow_head_q;
+  logic                        flow_head_ready_q;
 
   // with no request waiting, a landing first beat asks at once, and an entry for the head slot is used as it arrives
   assign flow_req = ((flow_requests_waiting != '0) | incoming_first) & ~flow_busy;
   assign flow_index = (flow_requests_waiting != '0) ? flow_slot_index[flow_request_pointer] : incoming_index;
-  assign flow_head_arriving = flow_valid & (flow_result_pointer == flow_take_pointer);
-  assign flow_ready_head = flow_slot_ready[flow_take_pointer] | flow_head_arriving;
+  assign flow_arrival.entry_valid = flow_read[FLOW_VALID];
+  assign flow_arrival.action = flow_read[FLOW_ACTION_LSB +: 2];
+  assign flow_arrival.width_code = flow_read[FLOW_WIDTH_LSB +: 4];
+  assign flow_arrival.dynamic = flow_read[FLOW_DYNAMIC];
+  assign flow_arrival.base = flow_read[FLOW_BASE_LSB +: 9];
+  assign flow_arrival.carrier = flow_read[FLOW_CARRIER_LSB +: 9];
 
-  always_comb begin
-    if (flow_slot_ready[flow_take_pointer]) begin
-      flow_head = flow_slot[flow_take_pointer];
-    end else begin
-      flow_head.entry_valid = flow_read[FLOW_VALID];
-      flow_head.action = flow_read[FLOW_ACTION_LSB +: 2];
-      flow_head.width_code = flow_read[FLOW_WIDTH_LSB +: 4];
-      flow_head.dynamic = flow_read[FLOW_DYNAMIC];
-      flow_head.base = flow_read[FLOW_BASE_LSB +: 9];
-      flow_head.carrier = flow_read[FLOW_CARRIER_LSB +: 9];
+  // the head slot is held in registers, so that no slot pointer reaches the frame decision
+  assign flow_next_pointer = flow_take_pointer + SLOT_BITS'(1);
+  assign flow_head_arriving = flow_valid & (flow_result_pointer == flow_take_pointer);
+  assign flow_next_arriving = flow_valid & (flow_result_pointer == flow_next_pointer);
+  assign flow_ready_head = flow_head_ready_q | flow_head_arriving;
+  assign flow_head = flow_head_ready_q ? flow_head_q : flow_arrival;
+
+  // a frame that needs a decision always leaves STATE_HEAD, and one that is passed or dropped needs queue space
+  assign flow_take = (state == STATE_HEAD) & flow_ready_head & ((~not_iq_q & ~short_iq_q) | desc_space);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flow_head_ready_q <= 1'b0;
+    end else if (flow_take) begin
+      flow_head_ready_q <= flow_slot_ready[flow_next_pointer] | flow_next_arriving;
+    end else if (flow_head_arriving) begin
+      flow_head_ready_q <= 1'b1;
     end
   end
-  assign flow_take = (state == STATE_HEAD) & flow_ready_head & (state_next != STATE_HEAD);
+
+  always_ff @(posedge clk) begin
+    if (flow_take) begin
+      flow_head_q <= flow_next_arriving ? flow_arrival : flow_slot[flow_next_pointer];
+    end else if (flow_head_arriving) begin
+      flow_head_q <= flow_arrival;
+    end
+  end
 
   always_comb begin
     flow_entry = '0;
@@ -378,7 +421,6 @@ module fhc_parser (
       flow_result_pointer <= '0;
       flow_take_pointer <= '0;
       flow_requests_waiting <= '0;
-      flow_slots_used <= '0;
       flow_slot_ready <= '0;
     end else begin
       flow_push_pointer <= flow_push_pointer + SLOT_BITS'(incoming_first);
@@ -386,7 +428,6 @@ module fhc_parser (
       flow_result_pointer <= flow_result_pointer + SLOT_BITS'(flow_valid);
       flow_take_pointer <= flow_take_pointer + SLOT_BITS'(flow_take);
       flow_requests_waiting <= flow_requests_waiting + (SLOT_BITS + 1)'(incoming_first) - (SLOT_BITS + 1)'(flow_req);
-      flow_slots_used <= flow_slots_used + (SLOT_BITS + 1)'(incoming_first) - (SLOT_BITS + 1)'(flow_take);
       for (int slot = 0; slot < FLOW_SLOTS; slot++) begin
         if (flow_take && flow_take_pointer == SLOT_BITS'(slot)) begin
           flow_slot_ready[slot] <= 1'b0;
@@ -403,12 +444,7 @@ module fhc_parser (
         flow_slot_index[slot] <= incoming_index;
       end
       if (flow_valid && flow_result_pointer == SLOT_BITS'(slot)) begin
-        flow_slot[slot].entry_valid <= flow_read[FLOW_VALID];
-        flow_slot[slot].action <= flow_read[FLOW_ACTION_LSB +: 2];
-        flow_slot[slot].width_code <= flow_read[FLOW_WIDTH_LSB +: 4];
-        flow_slot[slot].dynamic <= flow_read[FLOW_DYNAMIC];
-        flow_slot[slot].base <= flow_read[FLOW_BASE_LSB +: 9];
-        flow_slot[slot].carrier <= flow_read[FLOW_CARRIER_LSB +: 9];
+        flow_slot[slot] <= flow_arrival;
       end
     end
   end
@@ -478,37 +514,38 @@ module fhc_parser (
   assign method_bad = in_method_now > 4'd1;
   assign section_error = header_overrun_q | section_truncated | section_invalid | method_bad | size_overrun_q;
 
-  // The size check of every width is prepared from the PRB count before the entry arrives, as the bytes left
-  // less the part of the size that the width code's upper two bits give, so that a section is checked and pushed
-  // in the cycle of its entry. STATE_CHECK then moves the offset. A section whose entry came early, or that found
+  // The size check of every width code is prepared from the PRB count before the entry arrives, so that a
+  // section is checked and pushed in the cycle of its entry. STATE_CHECK then moves the offset. A section whose entry came early, or that found
   // the queue full, is checked from the summed size there, and waits in STATE_FINISH for queue space.
+  always_comb begin
+    for (int code = 0; code < 16; code++) begin
+      case (code / 4)
+        0: code_high[code] = '0;
+        1: code_high[code] = 15'({prb_count3_q, 2'd0});
+        2: code_high[code] = 15'({prb_count3_q, 3'd0});
+        default: code_high[code] = {prb_count9_q, 2'd0};
+      endcase
+      case (code % 4)
+        0: code_low[code] = '0;
+        1: code_low[code] = 15'(prb_count3_q);
+        2: code_low[code] = 15'({prb_count3_q, 1'b0});
+        default: code_low[code] = 15'(prb_count9_q);
+      endcase
+      code_bytes[code] = (code == 0) ? 15'({prb_count3_q, 4'd0}) : code_high[code] + code_low[code];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    size_rest[0] <= remaining_after_prb_count;
-    size_rest[1] <= remaining_after_prb_count - 18'({prb_count3_q, 2'd0});
-    size_rest[2] <= remaining_after_prb_count - 18'({prb_count3_q, 3'd0});
-    size_rest[3] <= remaining_after_prb_count - 18'({prb_count9_q, 2'd0});
-    size_low[0] <= '0;
-    size_low[1] <= 14'(prb_count3_q);
-    size_low[2] <= 14'({prb_count3_q, 1'b0});
-    size_low[3] <= 14'(prb_count9_q);
-    full_overrun <= $signed(remaining_after_prb_count) < $signed(18'({prb_count3_q, 4'd0}));
-    full_last <= remaining_after_prb_count == 18'({prb_count3_q, 4'd0});
+    for (int code = 0; code < 16; code++) begin
+      code_overrun[code] <= $signed(remaining_after_prb_count) < $signed(18'(code_bytes[code]));
+      code_last[code] <= remaining_after_prb_count == 18'(code_bytes[code]);
+    end
     plain_overrun <= $signed(remaining_after_prb_count) < $signed(18'(prb_count47_q));
     plain_last <= remaining_after_prb_count == 18'(prb_count47_q);
   end
 
-  always_comb begin
-    if (in_method_select == 4'd0) begin
-      early_size_overrun = plain_overrun;
-      early_last = plain_last;
-    end else if (in_code_select == 4'd0) begin
-      early_size_overrun = full_overrun;
-      early_last = full_last;
-    end else begin
-      early_size_overrun = $signed(size_rest[in_code_select[3:2]]) < $signed({4'd0, size_low[in_code_select[1:0]]});
-      early_last = size_rest[in_code_select[3:2]] == {4'd0, size_low[in_code_select[1:0]]};
-    end
-  end
+  assign early_size_overrun = (in_method_select == 4'd0) ? plain_overrun : code_overrun[in_code_select];
+  assign early_last = (in_method_select == 4'd0) ? plain_last : code_last[in_code_select];
 
   assign size_overrun_now = $signed(remaining_after_prb_count) < $signed(18'(section_bytes));
   assign section_last_now = remaining_after_prb_count == 18'(section_bytes);
