@@ -4,15 +4,19 @@ SIGNOFF ?= signoff
 THREADS ?= 8
 FHC_THREADS ?= $(THREADS)
 
-.PHONY: test function model-test lanes-check vectors clean
+.PHONY: test function model-test lanes-check lanes-rate vectors clean
 
-test: model-test lanes-check function eco-function place early check-floorplan
+test: model-test lanes-check function place early check-floorplan
 
 model-test:
 	$(PYTHON) -m unittest model.test_model
 
 lanes-check:
 	tests/elaboration/check_lanes.sh
+
+# the bench at 12 lanes, which misses its rate (outside CI)
+lanes-rate:
+	tests/lanes/frame_rate_12.sh
 
 vectors:
 	$(PYTHON) tests/cases/generate.py
@@ -24,8 +28,6 @@ include flow/flow.mk
 include flow/image.mk
 include flow/signoff.mk
 include flow/views.mk
-include eco/eco.mk
-include eco/image.mk
 
 clean:
-	rm -rf build/flow build/signoff build/views build/eco
+	rm -rf build/flow build/signoff build/views build/lanes12

@@ -11,7 +11,7 @@ Its results are kept in runs/, and a row is not closed until that run has
 passed there.
 
 The testbench runs are workload, backpressure, discards, saturation,
-tables, reset_core, reset_apb and reset_both. Every run starts from random
+tables, reset_core, reset_apb, reset_both, stag, truncated and frame_rate. Every run starts from random
 inputs with both resets held at their minimum length. The reset runs each
 sweep their reset's edge over every cycle of a table write and of the
 handshake behind it, with an access after each reset: reset_core sweeps the

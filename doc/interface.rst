@@ -391,10 +391,12 @@ The table lists every place where two requests can meet, with the outcome.
 
    * - Requests
      - Outcome
-   * - lookup and register access on one table macro (flow table, section
-       bank 0 or section bank 1)
-     - The lookup takes the macro's cycle. The register access waits and is
+   * - lookup and register access on one section bank
+     - The lookup takes the bank's cycle. The register access waits and is
        granted within 4 cycles. Neither is lost or changed.
+   * - lookup and register access on the flow table
+     - The register access takes the macro's cycle, and the lookup is made
+       in a later cycle. Neither is lost or changed.
    * - table write and a frame that uses the entry
      - A frame uses each entry as it was read at its lookup, and the
        64-bit write is never seen in part. A lookup made after the write

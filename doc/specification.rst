@@ -315,8 +315,9 @@ A frame passes the units in the order of the table.
    * - Parser
      - ``fhc_parser``
      - decodes the Ethernet, eCPRI, application and section headers ahead
-       of the unpacker, requests the lookups and writes the descriptor FIFO
-       (8 entries) and the header FIFO (4 frames)
+       of the unpacker, requests the lookups, holds the flow entries in 8
+       slots and writes the descriptor FIFO (8 entries) and the header FIFO
+       (4 frames)
    * - Lookup
      - ``fhc_lookup``
      - flow and section table macros, arbitration between lookups and
@@ -356,10 +357,24 @@ The parser reads the ingress FIFO ahead of the unpacker and hands each frame
 over as descriptors: one for the frame, one for each section (offsets,
 widths, PRB count and the table parameters) and one for the frame end. It
 ends a frame's descriptors as soon as parsing ends and skips to the frame's
-last beat. It looks up a frame's flow entry as the frame starts, before the
-frame class is known, and looks up the first section in the cycle in which
-the flow entry arrives when that section's header is already captured. The
-unpacker takes the bits of one PRB part (``LANES`` values) each cycle, skips
+last beat, popping two beats a cycle from the cycle in which it forms the
+frame's last descriptor.
+
+Every frame's flow entry is looked up as the frame's first beat lands in the
+ingress FIFO, before the frame class is known, in frame order. The flow
+index and then the entry wait in one of 8 slots, one for each frame whose
+first beat is in the FIFO, so the slots never run out, and the head slot is
+held in registers. A frame is decided in the cycle in which the parser takes
+its entry, or later if the descriptor FIFO is full. The first section header
+is captured from its fixed place (bytes 26 to 31, or 30 to 35 behind a tag)
+as the frame starts, and the first section is looked up in the cycle in
+which the frame is decided. For every section the size check of each of the
+16 width codes, and that of method 0, is prepared from the PRB count and the
+bytes left before the section entry arrives, so the entry only selects the
+result and the section descriptor is pushed in the entry's cycle. Its
+offset moves in the next cycle.
+
+The unpacker takes the bits of one PRB part (``LANES`` values) each cycle, skips
 a section header by adding its length to its offset, and loads its window
 and offset straight from the descriptor at a frame start. Every field starts
 on a 4-bit boundary, so each network is two stages, a nibble shift over the
@@ -382,7 +397,11 @@ at 8 lanes). The unpacker marks the last token of a transformed frame
 (``frame_end``) when the frame's last beat is already in its window, so the
 packer closes the frame in that token's cycle and a frame end costs no
 cycle. A separate end token remains for dropped frames, truncated frames and
-frames whose padding runs over more beats. Pass-through frames bypass the
+frames whose padding runs over more beats. The parser pushes a transformed
+frame's header into the header FIFO as it decides the frame, and the packer
+pops it on the frame's first token. A transformed frame whose first PRB is
+cut by its end issues no part, so its end token carries ``frame_start`` and
+the packer pops the header on it. Pass-through frames bypass the
 lanes at one beat a cycle, and the unpacker starts one only when the lanes
 are empty, so that frame order is kept.
 
@@ -443,8 +462,10 @@ cycle t gives read data in cycle t+3.
        ``u_odd_lo`` and ``u_odd_hi``.
 
 A lookup request in cycle t returns its entry with a valid pulse in cycle
-t+3. A lookup wins its macro's cycle over a register access, and a waiting
-register access is granted within 4 cycles. After a core reset the clear
+t+3. A section lookup wins its bank's cycle over a register access, and a
+waiting register access is granted within 4 cycles. On the flow table a
+register access goes first, and the frame's flow lookup waits in its slot,
+because flow lookups are made ahead of need and can come every cycle. After a core reset the clear
 engine writes zero to every word of the three table macros, one word a
 macro a cycle, in 256 cycles (228 ns). No frame is accepted until it has
 finished, so no lookup ever reads a word that was not written.
@@ -486,26 +507,45 @@ a cycle (24.5 at 12 lanes) against 32 that the ingress can bring, and writes
 at most as many against 32 that the egress can drain.
 
 Headers and lookups cost the engine no cycles when every section holds at
-least 4 PRBs (12 cycles at 8 lanes, 8 at 12 lanes), because the parser runs
-ahead on the ingress FIFO and finishes a section in fewer cycles than that.
-A static section of four 16-bit PRBs takes the parser 9 to 10 cycles (the
-parser's unit test, in the run record First synthesis and the lane count).
-A frame boundary costs no cycle either, because the last token of a frame
-carries ``frame_end`` (section Units and pipeline). The last beat of a frame can hold
-less than half a PRB and the next frame's header can be longer than a beat,
-so the unpacker loads its window for the next frame's first PRB from any of
-the first three FIFO beats, and the packer loads the next header while it
-flushes the last beat of the frame before, writing two beats in that cycle.
+least 4 PRBs (12 cycles at 8 lanes), and a frame boundary costs no cycle
+either. The parser runs ahead on the ingress FIFO, looks flow entries up as
+frames land and checks a section in its entry's cycle (section Units and
+pipeline). The last token of a frame carries ``frame_end``, so the packer
+closes the frame without a cycle of its own. The last beat of a frame can
+hold less than half a PRB and the next frame's header can be longer than a
+beat, so the unpacker loads its window for the next frame's first PRB from
+any of the first three FIFO beats, and the packer loads the next header while
+it flushes the last beat of the frame before, writing two beats in that
+cycle.
+
+The tightest case is a run of frames of one section of four 16-bit PRBs (226
+bytes, 8 beats). The ingress FIFO holds 8 beats, so the first beat of the
+next frame lands only once the unpacker has taken the first beat of the
+frame before. From that landing the next frame's first section descriptor
+is ready 7 cycles later (3 for the flow lookup, 3 for the section lookup and
+1 for the push), and the unpacker takes it in the cycle after. At 8 lanes
+this fits within the 12 engine cycles of a frame. The testbench's frame_rate
+run measures 3.0 cycles a PRB at 8 lanes for every frame shape it sends
+(one, two and four sections of four PRBs, sections of 8 and 16 PRBs, static
+and dynamic, tagged and untagged, expand and recompress), and the workload
+run 2.9996.
+
+``LANES`` = 12 does not sustain its rate of 2 cycles a PRB. A frame of four
+16-bit PRBs is 8 engine cycles at 12 lanes, fewer than the 9 cycles from
+the landing of its first beat to its first part, and the parser needs 10
+cycles for such a frame. The frame_rate run at 12 lanes
+(``tests/lanes/frame_rate_12.sh``) measures 2.76 cycles a PRB for frames of
+one static section of four 16-bit PRBs, 2.74 for a dynamic one, 2.50 for
+two sections, 2.25 and 2.13 for sections of 8 and 16 PRBs, 2.38 for four
+sections and 2.0 for four 4-bit PRBs, and the workload run 2.0163. The
+design is built and laid out at 8 lanes.
 
 ``LANES`` is 8 or 12, and elaboration stops on any other value. The first
 synthesis counted both (section Size), and ``LANES`` was set to 8, which came
-nearer the planned 50,000 placed cells. It also suits the parser, whose 9 to
-10 cycles for a static 4-PRB section fit within the 12 engine cycles of that
-section at 8 lanes, where 12 lanes would leave only 8. The requirements also
-admit 24 lanes, but one PRB a cycle at width 16 is 49 bytes, more than the 32
-bytes of a beat on either stream, and its 392 bits overrun the 512-bit
-window at any offset beyond 120 bits. So 24 lanes cannot sustain the
-throughput.
+nearer the planned 50,000 placed cells. The requirements also admit 24
+lanes, but one PRB a cycle at width 16 is 49 bytes, more than the 32 bytes of
+a beat on either stream, and its 392 bits overrun the 512-bit window at any
+offset beyond 120 bits. So 24 lanes cannot sustain the throughput.
 
 The workload run of the testbench measures ``cycles_per_prb`` at the egress
 port over back-to-back frames of mixed sizes (a large frame, then short

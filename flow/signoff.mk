@@ -20,35 +20,19 @@ FHC_OWN_CHECKS = check-scan-shift check-reset-x check-reset-x-synth check-clock-
 
 .PHONY: signoff signoff-command own-checks $(FHC_OWN_CHECKS)
 
-# Release 1.3's sign-off and the ECO of release 1.4 on its routed block (eco/eco.mk) run side by side once the
-# block is built. The patched RTL's synthesis, which has a work folder of its own, runs beside release 1.3's
-# flow, so that the ECO can start as soon as the block is built. Each of the two runs make without parallel
-# jobs, since the flow's synthesis rule names two files and would run twice at once under -j. The views come
-# first, since the command compares them with the committed ones. Every check runs even when one before it
-# fails, and the target fails if any did.
-.PHONY: signoff-release
+# The block's flow to GDS, then its views, the signoff command and the project checks. The views come first,
+# since the command compares them with the committed ones. Every check runs even when one before it fails, and
+# the target fails if any did.
 signoff:
-	@mkdir -p $(FHC_ECO); \
-	$(MAKE) --no-print-directory -j1 eco-synth > $(FHC_ECO)/eco-synth.log 2>&1 & synth=$$!; \
-	status=0; $(MAKE) --no-print-directory -j1 gds || status=1; \
-	wait $$synth || { echo "make signoff: the patched RTL's synthesis failed ($(FHC_ECO)/eco-synth.log)"; status=1; }; \
-	if [ $$status -ne 0 ]; then echo "make signoff: the block or the patched RTL's synthesis failed"; exit 1; fi
-	@$(MAKE) --no-print-directory -j2 -k signoff-release eco-signoff || { echo "make signoff: a check failed"; exit 1; }
-
-signoff-release:
+	@$(MAKE) --no-print-directory -j1 gds || { echo "make signoff: the block's flow failed"; exit 1; }
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	exit $$status
-
-# A signoff run (up to 24 GB at -j 8) and the ECO's detailed router (35 GB) do not fit in the machine's 47 GB
-# together, and both configurations write runs/signoff.csv under --record, so these three steps take one lock
-# in turn.
-FHC_HEAVY_LOCK = build/heavy.lock
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; exit 1; fi
 
 signoff-command:
-	flock $(FHC_HEAVY_LOCK) $(SIGNOFF) run $(FHC_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(FHC_SIGNOFF) -j $(THREADS) $(SIGNOFF_ARGS)
 
 own-checks: $(FHC_OWN_CHECKS)
 	@grep -h -E '^(PASS|FAIL)' $(addprefix $(FHC_CHECKS)/,$(addsuffix .log,$(FHC_OWN_CHECKS)))

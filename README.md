@@ -17,20 +17,23 @@ and the bit-exact reference model in `model/`.
 Release 1.4 is the current block: commit a018a5e, built by run full-18 (`make signoff
 SIGNOFF_ARGS=--record THREADS=8` from a clean clone of a018a5e: SIGNOFF PASS on `signoff/fhc.toml` and on
 `signoff/fhc_stag.toml`, every project check passing on both blocks, exit status 0) and released by
-`signoff run signoff/fhc_stag.toml --release` on that build (SIGNOFF PASS, 31 passed, its `record` check 18 of 18; run record `runs/release_1_4.rst`).
-It adds the 802.1ad service tag: a frame whose bytes 12 and 13 hold 0x88A8 is decoded as tagged, as one with
-0x8100 is (specification, section Headers). Nothing changes at the pins. It is made as an ECO on release 1.3's
-routed database (`eco/`, specification, section Service tag ECO; record `runs/eco_stag.rst`), signed off under
-its own configuration, `signoff/fhc_stag.toml`, and its LEF and Liberty models are under `views/stag/`
-(those of run full-18 from the commit after a018a5e; at a018a5e they were run eco-1's, within the `rebuilt`
-check's 1%: see the run record).
+`signoff run signoff/fhc_stag.toml --release` on that build (SIGNOFF PASS, 31 passed, its `record` check 18 of 18;
+run record `runs/release_1_4.rst`). It is release 1.3 with the 802.1ad service tag added by an ECO on release
+1.3's routed database (`eco/`, record `runs/eco_stag.rst`), and its LEF and Liberty models are under
+`views/stag/`. `make signoff` at commit a018a5e builds release 1.3 and then the ECO, and gives release 1.4 again.
 
-Release 1.3 is still built, by the same `make signoff`: its flow runs first, from the frozen RTL, constraints
-and flow scripts, into `build/flow/`, where `signoff/fhc.toml` signs it off, and the ECO then works on a copy
-of its final database. Run full-18 rebuilt run full-17's block: the netlists, DEF, chains, views, SPEF (but its
-date line) and GDS (but its time stamps) are equal. The databases from global routing on are not byte for byte
-equal: 222 bytes differ in the routed and final databases, where five pin access points of one buffer master
-carry other numbers at the same positions. `make signoff` at commit 1bd32c2 gives release 1.3 alone.
+The RTL at this commit is the next release's and is not laid out yet. It carries the service tag in the
+sources and mends two faults of release 1.4 (run record `runs/release_1_5.rst`):
+
+- A transformed frame whose first PRB was cut by its end left its header in the header FIFO, so every later
+  transformed frame left with the header of the one before, and the block stopped once the FIFO was full.
+- Frame boundaries cost the engine up to 2 cycles a frame at 8 lanes (3.5 cycles a PRB on frames of four
+  16-bit PRBs). The bench's frame_rate run now measures 3.0 for every frame shape that it sends.
+
+At 12 lanes the rate is not met (2.0 to 2.76 cycles a PRB against 2.0, `make lanes-rate`, listed in
+`signoff/pending`). `make signoff` at this commit runs the flow on this RTL. The committed views under `views/`
+are still release 1.3's, so its `rebuilt` check fails until the new block's views are committed. The figures
+in the tables below are those of the laid-out releases.
 
 | Release | Commit | Build | Release run |
 |---|---|---|---|
@@ -52,7 +55,7 @@ carry other numbers at the same positions. `make signoff` at commit 1bd32c2 give
 
 | Target (requirements) | Measured in runs full-15, full-16 and full-17 (equal builds) | Met |
 |---|---|---|
-| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 | yes |
+| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 (workload run); release 1.4 loses up to 2 cycles a frame on frames of four PRBs, which this commit's RTL mends (frame_rate run, 3.0 on every shape) | at 8 lanes, in this commit's RTL |
 | About 50,000 placed cells (corrected to about 80,000) | 79,126 cells after routing and 7 SRAMs (77,591 synthesized) | as corrected |
 | Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | setup +5.9 ps at SS (after 480 SLVT swaps in the ECO), +157.7 ps at TT, +229.7 ps at FF | yes |
 | Hold at SS and FF, 8 ps uncertainty | +19.0 ps at SS, +11.3 ps at TT, +4.1 ps at FF | yes |
@@ -67,7 +70,7 @@ carry other numbers at the same positions. `make signoff` at commit 1bd32c2 give
 | Signals on M1 to M7, power on M8 and M9; pins by edge | as planned (`make check-floorplan`) | yes |
 | No GCell over capacity in the network region | none in the region, none in the die | yes |
 | Routing, DRC, LVS | clean; no judged DRC marker | yes |
-| Static IR drop within 3% per rail | 1.96% (13.7 mV) on VDD, 1.50% on VSS | yes |
+| Static IR drop within 3% per rail at SS, 0.63 V | 1.96% (13.7 mV) on VDD, 1.50% on VSS, at the typical corner (0.7 V), which the sign-off configuration named until the limits set SS; not yet measured at SS | not measured at SS |
 | Mutants and coverage | 30 of 30 and 18 of 20 caught; 98.4% of lines, 96.9% of branches | yes |
 | Hand-off views | GDS, LEF, late and early Liberty at SS and FF, netlist and chains, SPEF, SDC by `make views`; setup and hold of 700 ports from the models within 0.05 ps of flat timing (limits +0.5 and -5 ps, run full-17) | yes |
 
@@ -84,11 +87,9 @@ the project).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model unit tests, the lane-count check, `signoff run --only lock,design,bench,mutants,coverage`, the same command's `lock,design,bench` on the ECO configuration, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan chain check |
-| `make signoff` | release 1.3's flow to GDS with the patched RTL's synthesis beside it, then side by side its `make views`, `signoff run signoff/fhc.toml` and project checks, and the ECO of release 1.4 (`make eco-signoff`); fails if any failed (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make eco-signoff` | on a built release 1.3: the patched sources, their synthesis, the ECO (`make eco`), its timing report (`make eco-timing`), its views (`make eco-views`), `signoff run signoff/fhc_stag.toml` and the project checks on the ECO block, logged in `build/eco/checks/` |
-| `make eco-sources`, `make eco-function` | the patched RTL, model, bench and vectors in `build/eco/src`, and the ECO configuration's `lock,design,bench` |
-| `make eco-image` | the picture of the ECO cells and their wires, `runs/images/eco_stag.png` |
+| `make test` | the CI test: model unit tests, the lane-count check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan chain check |
+| `make signoff` | the flow to GDS, then `make views`, `signoff run signoff/fhc.toml` and the project checks; fails if any failed (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
+| `make lanes-rate` | the bench built at 12 lanes (`tests/lanes/frame_rate_12.sh`), outside CI |
 | `make views` | the hand-off views of the routed block in `build/views/` (GDS, LEF, a late and an early Liberty model at SS and at FF, netlist and `scan_chains.txt`, SPEF, SDC); `make views-update` copies the LEF and Liberty to `views/` |
 | `make own-checks` | the project checks alone on the built block, each logged in `build/checks/` |
 | `make clock-levels` | the `clk` tree's latency by level and quarter at SS and FF |
@@ -104,12 +105,12 @@ result is rebuilt from the committed files.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `fhc_pkg.sv` holds `LANES` |
-| `tb/`, `tests/` | the testbench, its generated vectors (generator `tests/cases/generate.py`) and the scan and lane checks |
+| `tb/`, `tests/` | the testbench, its generated vectors (generator `tests/cases/generate.py`), the scan and lane checks and the bench at 12 lanes |
 | `model/` | reference model and its unit tests |
 | `constraints/` | `fhc_func.sdc` and `fhc_shift.sdc` for sign-off, `fhc_flow.sdc` for the flow |
 | `flow/`, `scripts/` | ORFS configuration, the project's hooks (scan, macros, pins, grid, clock gates, clock tree, ECO), the views, and the project's checks |
 | `views/` | the committed LEF abstract and Liberty models of release 1.3 (written by `make views`; how the chip reads them is in the Integration Notes, section Timing models), and under `views/stag/` those of release 1.4 |
-| `eco/` | the ECO of release 1.4: its script, the RTL and test patches, the design file of its configuration and its make rules |
+| `eco/` | the ECO of release 1.4 (its script, RTL and test patches, design file and make rules), which this commit's build no longer uses; its rules run at commit a018a5e, with `signoff/fhc_stag.toml` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, design review |
