@@ -122,7 +122,7 @@ module fhc_parser (
   logic [10:0]   prb_count3_q;
   logic [12:0]   prb_count9_q;
   logic [14:0]   prb_count47_q;
-  logic [11:0]   width_low_term;
+  logic [12:0]   width_low_term;
   logic [14:0]   width_high_term;
 
   logic [4:0]    window_offset;
@@ -310,9 +310,11 @@ module fhc_parser (
   assign header_length = dynamic_q ? 3'd6 : 3'd4;
   assign header_overrun = remaining_q < 17'(header_length);
 
-  assign capture = ~header_captured & window_ready
-                 & (state == STATE_FRAME || state == STATE_HEAD || state == STATE_DECIDE
-                    || (state == STATE_EXTRACT && !header_overrun));
+  // a frame start always takes its first header, whatever the frame before left captured
+  assign capture = window_ready
+                 & ((state == STATE_FRAME)
+                    | (~header_captured & (state == STATE_HEAD || state == STATE_DECIDE
+                                           || (state == STATE_EXTRACT && !header_overrun))));
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -465,9 +467,9 @@ module fhc_parser (
   always_comb begin
     case (in_code_select[1:0])
       2'd0: width_low_term = '0;
-      2'd1: width_low_term = 12'(prb_count3_q);
-      2'd2: width_low_term = {prb_count3_q, 1'b0};
-      default: width_low_term = 12'(prb_count9_q);
+      2'd1: width_low_term = 13'(prb_count3_q);
+      2'd2: width_low_term = 13'({prb_count3_q, 1'b0});
+      default: width_low_term = prb_count9_q;
     endcase
     case (in_code_select[3:2])
       2'd0: width_high_term = '0;

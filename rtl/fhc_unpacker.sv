@@ -682,10 +682,13 @@ module fhc_unpacker
       end
 
       // A transformed frame owes the packer its header until a token with frame_start has gone, so that
-      // an end token cut before the frame's first part pops the header in its place.
-      if ((issue_part || issue_header) && issue_token.frame_start) begin
+      // an end token cut before the frame's first part pops the header in its place. A frame opened on the
+      // last token of the frame before owes it even when that token carries frame_start.
+      if (open_from_next || open_from_incoming) begin
+        header_owed <= 1'b1;
+      end else if ((issue_part || issue_header) && issue_token.frame_start) begin
         header_owed <= 1'b0;
-      end else if (open_frame || open_from_next || open_from_incoming) begin
+      end else if (open_frame) begin
         header_owed <= 1'b1;
       end else if (end_frame) begin
         header_owed <= 1'b0;

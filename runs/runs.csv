@@ -30,3 +30,5 @@ eco-1,8,"ECO of release 1.4 on full-17's final database, to GDS and views (signo
 eco-2,8,"ECO of release 1.4 with the EtherType check corrected, on full-17's final database, to GDS (make eco-timing: tag cone setup -9.9 ps at SS with the match loaded by the forced copies; sign-off stopped, not signed off)",77291,79141,,,,-9.9 (make eco-timing SS),,4.1 (make eco-timing FF),,0 router markers,runs/eco_stag.rst
 eco-3,8,"ECO of release 1.4 with the forced copies on a buffer of the match, on full-17's final database, to GDS and views (signoff run --record: SIGNOFF PASS, 30 passed; every project check passing; 16 cells added, 0 moved, 92 nets rerouted)",77291,79142,,13309,45.68,5.9 (sign-off SS),0.0,4.1 (sign-off FF),0,0 router markers; 0 judged deck markers,runs/eco_stag.rst
 full-18,8,"make signoff from a clean clone of a018a5e (SIGNOFF PASS on both configurations; every project check passing on both blocks; exit status 0; release 1.3's block equal to full-17's but for pin access numbering in its databases; ECO block equal to eco-3's); release run on its build: release 1.4 (SIGNOFF PASS, 31 passed)",77291,79142,,13309,45.68,5.9 (sign-off SS),0.0,4.1 (sign-off FF),0,0 router markers; 0 judged deck markers,runs/release_1_4.rst
+rate-place-1,8,global placement of be51c38 (truncated frame and frame rate repair),79667,,,,44.21,-123.4,-74.85,20.8,no global route,not run,runs/release_1_5.rst
+rate-place-2,8,global placement of fcb23aa (parser paths shortened),80911,72508,6149,12159,44.37,-84.6,-3.75,20.75,no global route,not run,runs/release_1_5.rst
