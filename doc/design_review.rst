@@ -415,3 +415,39 @@ new place (210.968, 86.4 um), on a full row 0.24 um above the macros.
        Both were seen to fail on full-13's tree database, with the top
        buffer's net renamed and with the rule taken off one net.
      - the global route stage of the closure run
+   * - 35
+     - The header owed by a cut frame was cleared by a token of the frame
+       before. With the egress held, a section-less frame's header token
+       closed it in the cycle in which the next frame opened. That frame's
+       first PRB was cut by its end, its end token went without
+       ``frame_start``, and the 86-byte frame after it left with the cut
+       frame's bytes 0 to 29.
+     - serious
+     - A frame opened on the last token of the frame before owes its
+       header whatever that token carries.
+     - the truncated run, with that sequence behind a held egress
+   * - 36
+     - The summed section size took 9n in 12 bits. numPrb 0 with a carrier
+       count of 456 and width code 3 summed to 8 bytes where the prepared
+       check found 4,104, so the parser pushed a last section and then
+       more sections, and the frame, which the reference model sends, was
+       discarded as METHOD.
+     - serious
+     - 9n is kept in 13 bits.
+     - a bench case with carrier counts of 456 and 511 at width codes 3
+       and 7, static and dynamic
+   * - 37
+     - A frame start did not take its first header when the frame before,
+       passed, dropped or without sections, had left one captured, so the
+       first section was looked up two cycles after the decision.
+     - minor
+     - A frame start captures its first header whatever is captured.
+     - no run, since it cost two parser cycles and changed no output
+   * - 38
+     - The parser section said that beats are skipped from the frame's
+       last descriptor, which is not so for a frame discarded by a section
+       check, and that the first section is looked up as the frame is
+       decided, which waits for a tagged frame's second beat.
+     - minor
+     - The text now says when each starts.
+     - the specification as committed

@@ -357,18 +357,21 @@ The parser reads the ingress FIFO ahead of the unpacker and hands each frame
 over as descriptors: one for the frame, one for each section (offsets,
 widths, PRB count and the table parameters) and one for the frame end. It
 ends a frame's descriptors as soon as parsing ends and skips to the frame's
-last beat, popping two beats a cycle from the cycle in which it forms the
-frame's last descriptor.
+last beat, popping two beats a cycle from the cycle in which it pushes the
+end descriptor of a frame whose sections pass, and from one or two cycles
+after the end descriptor of a discarded frame.
 
 Every frame's flow entry is looked up as the frame's first beat lands in the
 ingress FIFO, before the frame class is known, in frame order. The flow
 index and then the entry wait in one of 8 slots, one for each frame whose
 first beat is in the FIFO, so the slots never run out, and the head slot is
 held in registers. A frame is decided in the cycle in which the parser takes
-its entry, or later if the descriptor FIFO is full. The first section header
-is captured from its fixed place (bytes 26 to 31, or 30 to 35 behind a tag)
-as the frame starts, and the first section is looked up in the cycle in
-which the frame is decided. For every section the size check of each of the
+its entry, or later if the descriptor or header FIFO is full. The first
+section header is captured from its fixed place (bytes 26 to 31, or 30 to
+35 behind a tag) as the frame starts, or once the second beat is there when
+a tagged frame's header reaches into it, and the first section is looked up
+in the cycle in which the frame is decided if its header is captured by
+then. For every section the size check of each of the
 16 width codes, and that of method 0, is prepared from the PRB count and the
 bytes left before the section entry arrives, so the entry only selects the
 result and the section descriptor is pushed in the entry's cycle. Its
