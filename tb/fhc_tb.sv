@@ -4,7 +4,7 @@ module fhc_tb;
 
   localparam int INPUT_DEPTH = 16384;
   localparam int EXPECT_DEPTH = 16384;
-  localparam int FRAME_DEPTH = 1024;
+  localparam int FRAME_DEPTH = 4096;
   localparam int STEP_DEPTH = 4096;
   localparam real PCLK_PERIOD = 10.0;
   localparam real DRIVE_DELAY = 1.0;
@@ -40,6 +40,8 @@ module fhc_tb;
   localparam int SPECIAL_STALL_STATUS = 10;
   localparam int SPECIAL_CORE_RESET_AFTER = 11;
   localparam int SPECIAL_RATE = 12;
+  localparam int SPECIAL_HOLD_FRAMES = 13;
+  localparam int SPECIAL_HOLD_CHECK = 14;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -132,6 +134,10 @@ module fhc_tb;
   int source_beats = 0;
   int source_first = 0;
   longint last_ingress_accept = 0;
+  bit frames_held = 1'b0;
+  int release_delay = -1;
+  int releases = 0;
+  int releases_in_access = 0;
 
   // egress receiver state
   int unsigned expect_queue [$];
@@ -254,7 +260,7 @@ module fhc_tb;
         end
       end
       if (!(s_axis_tvalid && !s_axis_tready && source_active)) begin
-        if (!source_active && send_queue.size() > 0) begin
+        if (!source_active && send_queue.size() > 0 && !frames_held) begin
           source_frame = send_queue.pop_front();
           source_first = frame_records[source_frame][95:64];
           source_beats = frame_records[source_frame][63:48];
@@ -402,6 +408,20 @@ module fhc_tb;
     end
   end
 
+  // queued frames start a set number of clk cycles after the setup of the next access
+  task automatic release_frames(input int delay);
+    fork
+      begin
+        repeat (delay) @(posedge clk);
+        releases++;
+        if (apb_psel) begin
+          releases_in_access++;
+        end
+        frames_held = 1'b0;
+      end
+    join_none
+  endtask
+
   // apb master
   task automatic apb_transfer(input bit write, input logic [13:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output bit done,
@@ -413,6 +433,10 @@ module fhc_tb;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
+    if (release_delay >= 0) begin
+      release_frames(release_delay);
+      release_delay = -1;
+    end
     @(posedge pclk);
     #(DRIVE_DELAY);
     apb_penable = 1'b1;
@@ -830,6 +854,22 @@ module fhc_tb;
     measure_started = 1'b0;
   endtask
 
+  task automatic hold_frames(input int delay);
+    if (frames_held || send_queue.size() != 0 || source_active) begin
+      fail_now("frames are held while the source is still sending");
+    end
+    frames_held = 1'b1;
+    release_delay = delay;
+  endtask
+
+  // every held group of frames must start while its access is still open, or it cannot meet the table hold
+  task automatic hold_check(input int count);
+    $display("held frames: %0d groups released, %0d of them inside their access", releases, releases_in_access);
+    if (frames_held || releases != count || releases_in_access != count) begin
+      report_error($sformatf("%0d of %0d held groups released inside their access", releases_in_access, count));
+    end
+  endtask
+
   task automatic special(input int code, input int argument);
     case (code)
       SPECIAL_FIGURES: figures();
@@ -844,6 +884,8 @@ module fhc_tb;
       SPECIAL_STALL_STATUS: stall_status();
       SPECIAL_CORE_RESET_AFTER: core_reset_after(argument);
       SPECIAL_RATE: frame_rate(argument);
+      SPECIAL_HOLD_FRAMES: hold_frames(argument);
+      SPECIAL_HOLD_CHECK: hold_check(argument);
       default: fail_now($sformatf("unknown special step %0d", code));
     endcase
   endtask

@@ -36,6 +36,8 @@ SPECIAL_CORE_RESET_IN_CLEAR = 9
 SPECIAL_STALL_STATUS = 10
 SPECIAL_CORE_RESET_AFTER = 11
 SPECIAL_RATE = 12
+SPECIAL_HOLD_FRAMES = 13
+SPECIAL_HOLD_CHECK = 14
 
 # mode bits
 MODE_INGRESS_GAPS = 1
@@ -666,6 +668,10 @@ REWRITE_FLOW = 0x07
 REWRITE_BASE = 40
 SHARED_BANK_FLOW = 0x08
 SHARED_BANK_BASE = 60
+HELD_FLOW = 0xB0
+HELD_SPARE_FLOW = 0xC0
+HELD_DELAYS = 64
+HELD_PASSES = 3
 
 
 def tables_run():
@@ -786,7 +792,90 @@ def tables_run():
         run.read_entry(section_address(index), run.tables.section[index])
     run.drain()
     run.check_counters()
+
+    # flow lookups held behind register accesses
+    held_lookups(run)
     return run
+
+
+def held_lookups(run):
+    # A flow table access holds the macro for one cycle, and the lookups of frames landing then and right behind
+    # are issued later from their slots. Each group of short frames starts a swept number of clk cycles into an
+    # access, so that its run of first beats passes over that cycle.
+    rng = run.rng
+    entries = [model.flow_entry(1, model.ACTION_RECOMPRESS, width, True)
+               for width in (1, 2, 3, 4, 6, 8, 9, 12, 14, 16)]
+    entries += [model.flow_entry(1, model.ACTION_EXPAND, 16, True),
+                model.flow_entry(1, model.ACTION_PASS),
+                model.flow_entry(0, model.ACTION_RECOMPRESS, 5, True)]
+    flows = [HELD_FLOW + number for number in range(len(entries))]
+    spare = [HELD_SPARE_FLOW + number for number in range(8)]
+    for index, value in zip(flows, entries):
+        # high word bits that are stored and have no effect
+        run.table(flow_address(index), value | rng.getrandbits(23) << 41)
+
+    # every flow gives a one-beat frame its own output
+    outputs = set()
+    for index in flows:
+        tables = model.Tables()
+        tables.flow[HELD_FLOW] = run.tables.flow[index]
+        result = model.process_frame(to_beats(ecpri(HELD_FLOW, section(0, [], True, count=0))), tables)
+        outputs.add(result.output if result.sent else None)
+    assert len(outputs) == len(flows)
+
+    run.mode(0)
+    recent = []
+    for number in range(HELD_PASSES * HELD_DELAYS):
+        kind = (number + number // HELD_DELAYS) % 4
+        if kind == 2:
+            address = flow_address(rng.choice(flows))
+            value = run.tables.flow[address // 8]
+        elif kind == 3:
+            address = flow_address(rng.choice(spare))
+            value = rng.getrandbits(64)
+        if kind >= 2:
+            # only the high word reaches the table, so the low word is staged ahead of the group
+            run.write(address, value & 0xFFFFFFFF)
+
+        # no flow repeats within 8 frames, so a lookup from a wrong slot shows
+        run.special(SPECIAL_HOLD_FRAMES, number % HELD_DELAYS)
+        count = rng.randrange(7, 13)
+        for position in range(count):
+            choices = [index for index in flows if index not in recent[-8:]]
+            if position == count - 1:
+                # the group ends on a sent frame, so that waiting for it drains the group
+                choices = [index for index in choices if model.decode_flow(run.tables.flow[index]).valid]
+            flow_index = rng.choice(choices)
+            recent.append(flow_index)
+            if rng.random() < 0.85:
+                # one beat, with a section of no PRBs whose udCompHdr carries the output format
+                data = ecpri(flow_index, section(0, [], True, count=0, reserved=rng.randrange(256)),
+                             sequence=run.next_sequence())
+                assert len(data) == model.BEAT_BYTES
+            else:
+                data = dynamic_frame(run, flow_index, [(1, model.METHOD_BFP, rng.randrange(1, 10))],
+                                     rng.choice(TAGS))
+                assert len(data) <= 2 * model.BEAT_BYTES
+            last = run.frame(data)
+        run.send()
+
+        if kind == 0:
+            index = rng.choice(flows)
+            run.read(flow_address(index), run.tables.flow[index] & 0xFFFFFFFF)
+        elif kind == 1:
+            index = rng.choice(flows)
+            run.read(flow_address(index) + 4, run.tables.flow[index] >> 32)
+        else:
+            run.tables.flow[address // 8] = value
+            run.write(address + 4, value >> 32)
+        assert run.frames[last]['sent']
+        run.wait(last)
+
+    run.special(SPECIAL_HOLD_CHECK, HELD_PASSES * HELD_DELAYS)
+    run.drain()
+    for index in flows + spare:
+        run.read_entry(flow_address(index), run.tables.flow[index])
+    run.check_counters()
 
 
 # resets
