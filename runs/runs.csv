@@ -32,3 +32,4 @@ eco-3,8,"ECO of release 1.4 with the forced copies on a buffer of the match, on 
 full-18,8,"make signoff from a clean clone of a018a5e (SIGNOFF PASS on both configurations; every project check passing on both blocks; exit status 0; release 1.3's block equal to full-17's but for pin access numbering in its databases; ECO block equal to eco-3's); release run on its build: release 1.4 (SIGNOFF PASS, 31 passed)",77291,79142,,13309,45.68,5.9 (sign-off SS),0.0,4.1 (sign-off FF),0,0 router markers; 0 judged deck markers,runs/release_1_4.rst
 rate-place-1,8,global placement of be51c38 (truncated frame and frame rate repair),79667,,,,44.21,-123.4,-74.85,20.8,no global route,not run,runs/release_1_5.rst
 rate-place-2,8,global placement of fcb23aa (parser paths shortened),80911,72508,6149,12159,44.37,-84.6,-3.75,20.75,no global route,not run,runs/release_1_5.rst
+rate-grt-2,8,global route of fcb23aa (from rate-place-2; clock tree -12.9 ps setup and +7.5 ps hold after its repair),80911,,,,,-2.67,,10.01,0 (19.26%),not routed,runs/release_1_5.rst

@@ -1,0 +1,276 @@
+Release 1.5: truncated frames and frame boundaries
+==================================================
+
+Release 1.5 mends two faults of release 1.4's RTL and carries the 802.1ad
+service tag in the sources, where release 1.4 added it by an ECO. This
+record covers the RTL repair, its bench runs and the trial placements of
+the repaired RTL. The block has not been laid out past global routing yet.
+
+.. image:: images/placed_rate2.png
+   :width: 640
+   :alt: global placement of the repaired RTL, run rate-place-2, cells coloured by unit
+
+A truncated frame left its header behind
+----------------------------------------
+
+The parser pushes a transformed frame's first beat into the header FIFO as
+it decides the frame, and the packer popped it only on a part or header
+token carrying ``frame_start``. When the unpacker found the first PRB of a
+frame's first section cut by the frame's end (``prb_cut``), it truncated the
+frame before any token had gone and issued only the end token, which popped
+nothing. Every later transformed frame then left with the header of the one
+before it, and once the four entries were full the parser waited in
+``STATE_DECIDE`` for header space that no frame would free, with
+``s_axis_tready`` low.
+
+The unpacker now owes the packer a transformed frame's header from the
+frame's start until a token with ``frame_start`` has gone, and marks the
+frame's end token with ``frame_start`` while it is owed. The packer pops the
+header on such an end token. Every path on which a transformed frame ends
+goes through an end token or a token that already popped the header, so the
+rule covers them all.
+
+The bench's truncated run (208 frames) sends the reported pair, tagged cut
+frames with 0x8100 and 0x88A8 at eight lengths, a matrix of four flow kinds,
+three tag states and four cut points, each followed by a good frame, and 13
+rounds of cut frame, recompressed frame and non-eCPRI frame, back to back
+and then with ingress gaps and a random egress. On the RTL before the mend
+it failed::
+
+  error: frame 1 beat 0: got keep ffffffff last 0 data ...aaaa140026000080feae..., expected ... data ...55551e7726000040feae...
+  BENCH FAIL watchdog: no transfer on any port for 20000 clk cycles while waiting for every frame sent to leave the egress (s_axis_tready 0, m_axis_tvalid 0)
+
+After it, the run passes.
+
+Frame boundaries cost the engine cycles
+---------------------------------------
+
+For every frame the parser ran its states in series: the flow lookup from
+the frame's first beat in its view (3 cycles), the decision, the section
+lookup (3 cycles), the check, the push, the end descriptor and then the
+skip of the frame's beats at two a cycle, 14 cycles for a frame of one
+section of four 16-bit PRBs (226 bytes, 8 beats). The ingress FIFO holds 8
+beats, so the next frame's first beat lands only when the unpacker has
+taken the first beat of the frame before. A trace of the parser's state and
+the unpacker's parts on such frames at 8 lanes showed the unpacker waiting
+2 cycles a frame for the next frame's section descriptor.
+
+Each change below was tried on the same frames, 24 of each shape, with the
+bench's workload figure printed for them, and kept in turn. The figures are
+cycles a PRB at 8 lanes.
+
+.. list-table:: Parser changes at 8 lanes (goal 3.0)
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Change
+     - one static section of 4 PRBs
+     - one dynamic section of 4 PRBs
+     - 2 sections
+     - 16 PRBs
+   * - release 1.4's parser
+     - 3.50
+     - 3.26
+     - 3.13
+     - 3.06
+   * - frame decided as its flow entry arrives, last beats skipped from the
+       last descriptor
+     - 3.50
+     - 3.26
+     - 3.13
+     - 3.06
+   * - static section checked and pushed in one cycle after its entry
+     - 3.26
+     - 3.26
+     - 3.00
+     - 3.00
+   * - flow entries looked up as first beats land, kept in slots
+     - 3.11
+     - 3.11
+     - 3.00
+     - 3.00
+   * - every width code's size check prepared before the entry, section
+       pushed in its entry's cycle
+     - 3.00
+     - 3.00
+     - 3.00
+     - 3.00
+
+Two forms of the flow change were dropped on the way. A lookup from the
+landing beat only while the parser waited on an empty view gave 3.24. The
+slots without a bypass, which issued a request a cycle after the landing
+and used an entry a cycle after its arrival, gave 3.50.
+
+The first change alone gave nothing for 8-beat frames, since the parser
+was not the only limit: it waited for the frame's beats, and the next
+frame's first beat landed too late. What counts is the time from that
+landing to the first section descriptor: 3 cycles for the flow lookup, 3
+for the section lookup and 1 for the push, with the unpacker taking the
+descriptor in the cycle after. The flow lookup now starts as the beat lands,
+and the section is checked in its entry's cycle.
+
+The bench's frame_rate run sends nine groups of 16 to 20 back-to-back
+frames, each drained before the next and judged on its own with 2 cycles of
+allowance. On the RTL before the change it failed::
+
+  frame rate a: 20 frames, 76 PRBs over 266 cycles, 3.5000 cycles a PRB, goal 3.0000 at 8 lanes, fail
+
+After it, every group is 3.0000 and the workload run 2.9996.
+
+12 lanes
+--------
+
+``tests/lanes/frame_rate_12.sh`` (``make lanes-rate``) builds the same
+bench at 12 lanes. It fails, before and after the change, while the other
+eight runs that it makes pass:
+
+.. list-table:: frame_rate at 12 lanes (goal 2.0)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Group
+     - before the repair (e1390d5)
+     - repaired RTL (fcb23aa)
+   * - a, one static section of four 16-bit PRBs
+     - 3.50
+     - 2.76
+   * - b, one dynamic section
+     - 3.24
+     - 2.74
+   * - c, two sections
+     - 3.00
+     - 2.50
+   * - d, 8 PRBs
+     - 2.63
+     - 2.25
+   * - e, 16 PRBs
+     - 2.31
+     - 2.13
+   * - f, four sections
+     - 2.69
+     - 2.38
+   * - g, four 4-bit PRBs
+     - 2.74
+     - 2.00
+   * - workload run
+     - 2.0379
+     - 2.0163
+
+At 12 lanes a frame of four 16-bit PRBs is 8 engine cycles. Its first beat
+lands when the unpacker has taken the first beat of the frame before, which
+leaves fewer cycles than the 9 from that landing to the frame's first part,
+and the parser also needs about 10 cycles for such a frame, since its
+section lookup, check and skip of 8 beats follow one another. Meeting the
+rate needs a deeper ingress FIFO at 12 lanes and a parser that skips more
+than two beats a cycle. Neither is done, and the miss stands in
+signoff/pending. The block is built at 8 lanes.
+
+Mutants and coverage
+--------------------
+
+``signoff run signoff/fhc.toml --only lock,design,bench,mutants,coverage``
+on commit be51c38: all 5 passed, with 29 of 30 mutants and 17 of 20 in
+control logic caught, 98.6% of lines and 96.9% of branches. Two survivors
+pointed at logic that the change had made redundant, the dynamic term of
+the section size register's enable and a copy of the frame class test, and
+both were removed in 24bedb2. A third, a slot's flow index never stored,
+needed a register access to the flow table while frames queue behind it.
+The tables run now holds bursts of short frames on 13 flows and releases
+them while flow-table accesses take the macro, so that lookups wait in
+their slots (26 of 192 groups meet an access, every slot defers at least 4
+lookups). That mutant now fails the run, and with the run on 24bedb2 the
+draw caught 30 of 30 and 19 of 20 in control logic, with 98.8% of lines and
+97.2% of branches. The last survivor holds the frame's decoded fields at every cycle instead of only
+as the frame starts. Those fields are read only before the parser's first
+pop of a frame, while its view still holds the first beat, so the mutant
+changes no output, and no test is written for it.
+
+Review of the change
+--------------------
+
+A review of the changed parser, lookup and unpacker found three faults,
+each shown by a bench case that failed and passes since e4ef5f2 (design
+review rows 35 to 38):
+
+- With the egress held, a section-less frame's header token could close
+  that frame in the cycle in which the next frame opened. The next frame
+  then owed no header, and when its first PRB was cut its end token popped
+  nothing, which left the old fault in place on that path. A frame opened on
+  the last token of the frame before now owes its header whatever that token
+  carries.
+- The summed section size took 9n in 12 bits, so numPrb 0 with a carrier
+  count of 456 or more at width codes 3, 7, 11 and 15 was 4,096 bytes short.
+  Release 1.4's parser had the same term and discarded such frames. With
+  the prepared check the parser pushed a last section and then more
+  sections. 9n is now 13 bits wide.
+- A frame start did not take its first header when the frame before had
+  left one captured, which delayed the first lookup by two cycles after a
+  passed or dropped frame.
+
+Trial placements
+----------------
+
+Both are ``make place`` and ``make timing`` at 8 threads, with ideal
+clocks, against the trial target of -45 ps at SS.
+
+.. list-table:: Trial placements
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Run
+     - WNS
+     - TNS
+     - Worst group
+   * - rate-place-1 (be51c38)
+     - -123.4 ps
+     - -74.85 ns
+     - section bank read to the descriptor FIFO, 568 endpoints, through
+       the 18-bit size compare in the entry's cycle
+   * - rate-place-2 (fcb23aa)
+     - -84.6 ps
+     - -3.75 ns
+     - the ``m_axis_tdata`` output (-84.6 ps) and the unpacker's offset
+       loop (-78.9 ps, 26 endpoints); the section bank to descriptor FIFO
+       path is at -18.0 ps
+
+The first placement put the new paths at the top. The section check
+compared 18 bits after the entry's width code had chosen the size, the
+head flow slot was read through an 8-way multiplexer into the frame
+decision, the parser left ``STATE_HEAD`` on a condition that read its next
+state (so the section bank's read data reached the flow slot pointers), and
+the first section header went through the byte shifter with its offset
+chosen by the tag. The second placement has the size check of every width
+code prepared a cycle ahead, the head slot in registers, a plain leave
+condition and the first header taken from its two fixed places.
+Synthesis gives 79,667 cells against 77,591 for release 1.3, the flow slots
+and the prepared checks making most of the difference.
+
+The unpacker's offset loop is unchanged in the RTL, and it met at global
+route in release 1.3's runs. Its -78.9 ps here is a path of 14 cells with
+two placement buffers. The flow continued from rate-place-2 through the
+clock tree: after the tree and its timing repair the worst setup slack was
+-12.9 ps and the worst hold slack +7.5 ps (``4_1_cts.log``). Global route
+(run rate-grt-2, 686 s) left no overflow at 19.26% usage, and after its
+repair the estimate read -2.67 ps of setup and +10.01 ps of hold at SS,
+against -1.41 and +10.00 ps at run full-15's global route. The project's
+network overflow check passes on it (no GCell over capacity in the network
+region or the die).
+
+.. image:: images/congestion_rate.png
+   :width: 640
+   :alt: global route usage of run rate-grt-2 by layer direction, with the network region outlined
+
+::
+
+  [INFO GRT-0096] Final congestion report:
+  Total          5703550       1098748           19.26%             0 /  0 /  0
+  worst slack max -2.67
+  worst slack min 10.01
+
+Not run
+-------
+
+Detailed routing, the ECO stage, sign-off, the project checks on a routed
+block and power and drop at SS have not been run on the repaired RTL. The
+trial runs are on fcb23aa, before the three mends of e4ef5f2, which change a
+few gates of the parser and unpacker.
