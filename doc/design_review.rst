@@ -434,8 +434,8 @@ new place (210.968, 86.4 um), on a full row 0.24 um above the macros.
        discarded as METHOD.
      - serious
      - 9n is kept in 13 bits.
-     - a bench case with carrier counts of 456 and 511 at width codes 3
-       and 7, static and dynamic
+     - the discards run, with carrier counts of 456 and 511 at width codes
+       3, 7, 11 and 15, static and dynamic
    * - 37
      - A frame start did not take its first header when the frame before,
        passed, dropped or without sections, had left one captured, so the

@@ -522,6 +522,10 @@ NO_FLOW_INDEX = 0x42
 CARRIER_FLOW = 0x43
 OVERRIDE_DYNAMIC_FLOW = 0x44
 STATIC_INVALID_FLOW = 0x45
+LARGE_CARRIER_FLOW = 0x46
+LARGE_CARRIER_BASE = 300
+LARGE_CARRIERS = (455, 456, 511)
+LARGE_CARRIER_WIDTHS = (3, 7, 11, 15)
 
 
 def discards():
@@ -533,6 +537,16 @@ def discards():
     run.flow(STATIC_INVALID_FLOW, 1, model.ACTION_RECOMPRESS, 6, False, 200)
     run.section_entry(200 + 1, 1, model.METHOD_BFP, 8)
     run.section_entry(200 + 2, 1, 3, 8)
+
+    # flows with carrier counts on both sides of 9n = 4,096
+    for number, carrier in enumerate(LARGE_CARRIERS):
+        run.flow(LARGE_CARRIER_FLOW + 2 * number, 1, model.ACTION_RECOMPRESS, 3, True, LARGE_CARRIER_BASE, carrier)
+        run.flow(LARGE_CARRIER_FLOW + 2 * number + 1, 1, model.ACTION_RECOMPRESS, 2, False, LARGE_CARRIER_BASE,
+                 carrier)
+    run.flow(LARGE_CARRIER_FLOW + 6, 1, model.ACTION_EXPAND, 16, True, LARGE_CARRIER_BASE, 456)
+    for section_id, width in enumerate(LARGE_CARRIER_WIDTHS):
+        run.section_entry(LARGE_CARRIER_BASE + section_id, 1, model.METHOD_BFP, width)
+    run.section_entry(LARGE_CARRIER_BASE + 4, 1, model.METHOD_BFP, 15, True, 5)
     run.mode(MODE_INGRESS_GAPS)
 
     def good():
@@ -609,6 +623,28 @@ def discards():
                     sequence=run.next_sequence()))
     run.frame(ecpri(CARRIER_FLOW + 16, section(0, [], True, 1, 9, count=0) +
                     section(1, make_prbs(rng, 4, 1, 9), True, 1, 9), sequence=run.next_sequence()))
+
+    # review case: numPrb 0 with a carrier count of 456 or more took 9n in 12 bits at width codes 3, 7, 11 and 15
+    def large_section(flow_index, section_id, width, count, tag=None, after=b''):
+        entry = model.decode_flow(run.tables.flow[flow_index])
+        prbs = make_prbs(rng, count, model.METHOD_BFP, width)
+        body = section(section_id, prbs, entry.dynamic, model.METHOD_BFP, width, count=0) + after
+        return run.frame(ecpri(flow_index, body, tag=tag, sequence=run.next_sequence()))
+
+    for number, carrier in enumerate(LARGE_CARRIERS):
+        for section_id, width in enumerate(LARGE_CARRIER_WIDTHS[:1] if carrier == 455 else LARGE_CARRIER_WIDTHS):
+            for flow_index in (LARGE_CARRIER_FLOW + 2 * number, LARGE_CARRIER_FLOW + 2 * number + 1):
+                assert run.frames[large_section(flow_index, section_id, width, carrier)]['sent']
+        good()
+
+    # a section after the large one, behind a tag, then outputs over 8,192 bytes
+    after = section(1, make_prbs(rng, 4, model.METHOD_BFP, 5), True, model.METHOD_BFP, 5)
+    assert run.frames[large_section(LARGE_CARRIER_FLOW + 2, 0, 7, 456, model.ETHERTYPE_VLAN, after)]['sent']
+    for flow_index, section_id, width in ((LARGE_CARRIER_FLOW + 5, 4, 15), (LARGE_CARRIER_FLOW + 6, 0, 3)):
+        carrier = model.decode_flow(run.tables.flow[flow_index]).carrier
+        assert run.frames[large_section(flow_index, section_id, width, carrier)]['cause'] == 'oversize'
+    assert run.frames[large_section(LARGE_CARRIER_FLOW + 3, 4, 15, 456)]['sent']
+    good()
     for frame in run.frames:
         frame['measured'] = False
     causes = {frame['cause'] for frame in run.frames if not frame['sent']}
@@ -1129,6 +1165,7 @@ CUT_EXPAND_FLOW = 20
 CUT_FLOW = 30
 CUT_DYNAMIC_EXPAND_FLOW = 0x50
 CUT_DYNAMIC_FLOW = 0x51
+EMPTY_CARRIER_FLOW = 0x52
 
 
 def message(first_byte, pc_id, sequence, application, body, tag=None):
@@ -1148,6 +1185,7 @@ def truncated():
     run.section_entry(3, 1, model.METHOD_NONE, 16)
     expand_flow(run, CUT_DYNAMIC_EXPAND_FLOW, base=0)
     recompress_flow(run, CUT_DYNAMIC_FLOW, 7, base=0)
+    recompress_flow(run, EMPTY_CARRIER_FLOW, 5, base=0, carrier=0)
 
     def cut_frame(length, tag=None):
         # one 11-bit PRB behind a static header, ending at E = h + 50
@@ -1223,6 +1261,41 @@ def truncated():
             run.frame(other_frame(run, 70))
         checked()
     run.mode(0)
+
+    # review case: behind a held egress, a frame without PRBs closed on its header token in the cycle in which the
+    # cut frame after it opened, and the cut frame left its header to the frame after it
+    def no_sections(padding):
+        return ecpri(CUT_DYNAMIC_FLOW, b'', padding=bytes(padding), sequence=run.next_sequence())
+
+    def empty_section(padding):
+        body = section(3, [], True, model.METHOD_BFP, 9, count=0)
+        return ecpri(EMPTY_CARRIER_FLOW, body, padding=bytes(padding), sequence=run.next_sequence())
+
+    def short_follower():
+        return dynamic_frame(run, CUT_DYNAMIC_FLOW, [(1, model.METHOD_BFP, 9)])
+
+    # frame without PRBs and its padding, PRBs and padding of the frame ahead, tag of the cut frame, follower
+    held = (
+        (no_sections, 34, 2, 200, model.ETHERTYPE_VLAN, short_follower),
+        (no_sections, 0, 3, 100, model.ETHERTYPE_STAG, next_frame),
+        (no_sections, 38, 1, 250, model.ETHERTYPE_STAG, next_frame),
+        (empty_section, 0, 1, 200, model.ETHERTYPE_VLAN, short_follower),
+        (empty_section, 6, 2, 150, model.ETHERTYPE_STAG, next_frame),
+    )
+    for empty, empty_padding, prbs, padding, tag, follower in held:
+        # Behind the held egress the engine stops at the commit that leaves too few free records. Which frame of a
+        # round that is depends on how many frames the egress has taken, so each group goes behind 0, 1 and 2 frames.
+        for lead in range(3):
+            for _ in range(lead):
+                run.frame(short_follower())
+            for number in range(14):
+                run.frame(dynamic_frame(run, CUT_DYNAMIC_FLOW, [(prbs, model.METHOD_BFP, 9)], padding=bytes(padding)))
+                assert run.frames[run.frame(empty(empty_padding))]['sent']
+                discarded(run.frame(cut_frame(40 + number % 24, tag)))
+                run.frame(follower())
+            run.send()
+            run.special(SPECIAL_STALL_STATUS)
+            checked()
     counters = run.counters
     assert counters.frames_in == counters.frames_out + sum(counters.discards.values())
     return run
