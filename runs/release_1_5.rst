@@ -178,9 +178,10 @@ needed a register access to the flow table while frames queue behind it.
 The tables run now holds bursts of short frames on 13 flows and releases
 them while flow-table accesses take the macro, so that lookups wait in
 their slots (26 of 192 groups meet an access, every slot defers at least 4
-lookups). That mutant now fails the run, and with the run on 24bedb2 the
-draw caught 30 of 30 and 19 of 20 in control logic, with 98.8% of lines and
-97.2% of branches. The last survivor holds the frame's decoded fields at every cycle instead of only
+lookups). That mutant now fails the run. On 19c28be, after the mends and bench
+cases of the review below, the same command passes all 5 checks with 30 of
+30 and 19 of 20 in control logic caught, 98.8% of lines and 97.3% of
+branches. The last survivor holds the frame's decoded fields at every cycle instead of only
 as the frame starts. Those fields are read only before the parser's first
 pop of a frame, while its view still holds the first beat, so the mutant
 changes no output, and no test is written for it.
@@ -206,6 +207,15 @@ review rows 35 to 38):
 - A frame start did not take its first header when the frame before had
   left one captured, which delayed the first lookup by two cycles after a
   passed or dropped frame.
+
+The truncated run now also sends a cut frame opened on the last token of a
+frame without PRBs behind a held egress (five variants, each at three lead
+counts, 10 to 94 errors each on the RTL before the mend), and the discards
+run sends numPrb 0 sections at carrier counts 455, 456 and 511 at width
+codes 3, 7, 11 and 15, static and dynamic (every case at 456 and 511
+failed before). A monitor bound into the design outside the project showed
+that the held-egress case is reached once a variant, so the run depends on
+the engine's hold timing and could stop reaching it without failing.
 
 Trial placements
 ----------------
