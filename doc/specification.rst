@@ -1344,8 +1344,10 @@ Service tag ECO
 ---------------
 
 Release 1.4 accepts the 802.1ad service tag (section Headers) by an ECO on
-release 1.3's final database. The RTL, constraints and flow scripts of
-release 1.3 stay frozen, so ``make`` still builds its block. The RTL change
+release 1.3's final database. The sources now carry the tag, and the ECO's
+make rules, which this section describes, run at release 1.4's commit
+(a018a5e), where the RTL, constraints and flow scripts of release 1.3 stay
+frozen, so ``make`` still builds its block. The RTL change
 and the test changes are patches in ``eco/`` (``stag_rtl.patch``,
 ``stag_tests.patch``), which make applies to a copy in ``build/eco/src``
 whose bench vectors it generates again from the patched model. The patched
