@@ -19,7 +19,7 @@ module fhc_ingress (
   output logic [1:0]            parser_beat_malformed,
   output logic [1:0]            parser_beat_valid,
   input  logic [1:0]            parser_advance,
-  output logic [3:0]            parser_beats_ahead,
+  output logic [fhc_pkg::INGRESS_COUNT_BITS-1:0] parser_beats_ahead,
   output logic                  incoming_first,
   output logic [7:0]            incoming_index,
 
@@ -29,13 +29,15 @@ module fhc_ingress (
   output logic [2:0][15:0]      head_beat_frame_length,
   output logic [2:0]            head_beat_malformed,
   output logic [2:0]            head_beat_valid,
-  output logic [3:0]            head_count,
+  output logic [fhc_pkg::INGRESS_COUNT_BITS-1:0] head_count,
   input  logic [1:0]            head_pop
 );
 
   import fhc_pkg::*;
 
   localparam int DEPTH = INGRESS_DEPTH;
+  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int COUNT_BITS = INGRESS_COUNT_BITS;
   localparam int HEAD = 3;
   localparam int AHEAD = 2;
   localparam int SLICES = 5;
@@ -70,8 +72,8 @@ module fhc_ingress (
   beat_t [HEAD-1:0]        head_word;
   beat_t [AHEAD-1:0]       parser_word;
 
-  logic [2:0]              write_pointer;
-  logic [3:0]              entries_held;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_BITS-1:0]   entries_held;
 
   logic [30:0]             keep_step;
   logic                    keep_ordered;
@@ -81,7 +83,7 @@ module fhc_ingress (
   logic [3:0][3:0]         keep_partial;
   logic                    late;
   logic                    pending_late;
-  logic [2:0]              pending_slot;
+  logic [POINTER_BITS-1:0] pending_slot;
   logic [3:0][3:0]         pending_partial;
   logic [11:0]             pending_before;
 
@@ -120,7 +122,8 @@ module fhc_ingress (
     if (rst) begin
       s_axis_tready <= 1'b0;
     end else begin
-      s_axis_tready <= ~clear_busy & (5'(entries_held) + 5'(edge_valid) + 5'(s_axis_tready) <= 5'(DEPTH - 1));
+      s_axis_tready <= ~clear_busy & ((COUNT_BITS + 1)'(entries_held) + (COUNT_BITS + 1)'(edge_valid)
+                                     + (COUNT_BITS + 1)'(s_axis_tready) <= (COUNT_BITS + 1)'(DEPTH - 1));
     end
   end
 
@@ -236,18 +239,18 @@ module fhc_ingress (
   for (genvar slot = 0; slot < DEPTH; slot++) begin : entry
     fhc_clock_gate u_beat_gate (
       .clk         (clk),
-      .enable      (edge_valid && write_pointer == 3'(slot)),
+      .enable      (edge_valid && write_pointer == POINTER_BITS'(slot)),
       .test_enable (scan_en),
       .gated_clk   (beat_clock[slot])
     );
 
     logic late_hit;
 
-    assign late_hit = pending_late && pending_slot == 3'(slot);
+    assign late_hit = pending_late && pending_slot == POINTER_BITS'(slot);
 
     fhc_clock_gate u_status_gate (
       .clk         (clk),
-      .enable      ((edge_valid && write_pointer == 3'(slot)) || late_hit),
+      .enable      ((edge_valid && write_pointer == POINTER_BITS'(slot)) || late_hit),
       .test_enable (scan_en),
       .gated_clk   (status_clock[slot])
     );
@@ -268,7 +271,7 @@ module fhc_ingress (
   end
 
   // write pointer and occupancy, head_pop only picks among precomputed values
-  logic [3:0] held_after [3];
+  logic [COUNT_BITS-1:0] held_after [3];
   logic       head_pop_any;
   logic       head_pop_two;
 
@@ -276,7 +279,7 @@ module fhc_ingress (
   assign head_pop_two = head_pop == 2'd2;
 
   for (genvar amount = 0; amount < 3; amount++) begin : held
-    assign held_after[amount] = entries_held + 4'(edge_valid) - 4'(amount);
+    assign held_after[amount] = entries_held + COUNT_BITS'(edge_valid) - COUNT_BITS'(amount);
   end
 
   always_ff @(posedge clk) begin
@@ -284,7 +287,7 @@ module fhc_ingress (
       write_pointer <= '0;
       entries_held <= '0;
     end else begin
-      write_pointer <= write_pointer + 3'(edge_valid);
+      write_pointer <= write_pointer + POINTER_BITS'(edge_valid);
       if (head_pop_two) begin
         entries_held <= held_after[2];
       end else if (head_pop_any) begin
@@ -296,7 +299,7 @@ module fhc_ingress (
   end
 
   // no write into a full fifo
-  write_into_full: assert property (@(posedge clk) disable iff (rst) !edge_valid || entries_held < 4'(DEPTH));
+  write_into_full: assert property (@(posedge clk) disable iff (rst) !edge_valid || entries_held < COUNT_BITS'(DEPTH));
 
   // entries as words
   assign incoming = {to_stream(edge_data), edge_last, beat_malformed, ordered_bytes, frame_length};
@@ -320,8 +323,8 @@ module fhc_ingress (
     logic [1:0]                  pop;
     logic                        pop_any;
     logic                        pop_two;
-    logic [3:0]                  count;
-    logic [3:0]                  count_after [3];
+    logic [COUNT_BITS-1:0]       count;
+    logic [COUNT_BITS-1:0]       count_after [3];
     logic [SIZE-1:0]             valid;
     logic [SIZE-1:0]             valid_after [3];
     logic [COPIES:0][SIZE-1:0]   offset;
@@ -336,9 +339,9 @@ module fhc_ingress (
 
     // fill level and valid flags
     for (genvar amount = 0; amount < 3; amount++) begin : after
-      assign count_after[amount] = count + 4'(visible_new) - 4'(amount);
+      assign count_after[amount] = count + COUNT_BITS'(visible_new) - COUNT_BITS'(amount);
       for (genvar k = 0; k < SIZE; k++) begin : flag
-        assign valid_after[amount][k] = count_after[amount] > 4'(k);
+        assign valid_after[amount][k] = count_after[amount] > COUNT_BITS'(k);
       end
     end
 
@@ -397,8 +400,8 @@ module fhc_ingress (
       logic                             select_clock;
       logic                             held_beat_clock;
       logic                             held_status_clock;
-      logic [2:0]                       slot;
-      logic [2:0]                       refill_slot;
+      logic [POINTER_BITS-1:0]          slot;
+      logic [POINTER_BITS-1:0]          refill_slot;
       logic [SLICES-1:0][DEPTH-1:0]     refill_select;
       logic                             data_hit;
       logic                             data_refill_hit;
@@ -420,13 +423,13 @@ module fhc_ingress (
 
       always_ff @(posedge select_clock) begin
         if (rst) begin
-          slot <= 3'(position);
+          slot <= POINTER_BITS'(position);
         end else begin
-          slot <= slot + 3'(SIZE);
+          slot <= slot + POINTER_BITS'(SIZE);
         end
       end
 
-      assign refill_slot = slot + 3'(SIZE);
+      assign refill_slot = slot + POINTER_BITS'(SIZE);
 
       for (genvar copy = 0; copy < SLICES; copy++) begin : select_copy
         (* keep *) logic [DEPTH-1:0] value;

@@ -41,7 +41,10 @@ module fhc_outbuf
 
   localparam int HOLD_FIFO_BEATS = 4;
   localparam int HOLD_FREE_BEATS = 48;
-  localparam int HOLD_FREE_RECORDS = 4;
+  // At 12 lanes a frame end issued as the hold rises reaches the record count 13 cycles later, so as many
+  // records are kept free as frame ends can be issued in that time.
+  localparam int HOLD_FREE_RECORDS = (LANES == 12) ? 13 : 4;
+  localparam int RECORD_BITS = $clog2(RECORD_DEPTH);
   localparam int HEAD_SLICES = 4;
   localparam int SLICE_BITS = 256 / HEAD_SLICES;
 
@@ -298,10 +301,10 @@ module fhc_outbuf
   record_t                 record_entry [RECORD_DEPTH];
   logic [RECORD_DEPTH-1:0] record_load;
   logic [RECORD_DEPTH-1:0] record_clock;
-  logic [4:0]              record_push_index;
-  logic [4:0]              record_pop_index;
-  logic [5:0]              record_count;
-  logic [5:0]              record_ready;
+  logic [RECORD_BITS-1:0]  record_push_index;
+  logic [RECORD_BITS-1:0]  record_pop_index;
+  logic [RECORD_BITS:0]    record_count;
+  logic [RECORD_BITS:0]    record_ready;
   logic [1:0]              ready_events;
   record_t                 record_new;
   record_t                 record_head;
@@ -314,7 +317,7 @@ module fhc_outbuf
     record_new.vlan = end_vlan;
     ready_events = {1'b0, ready_now} + {1'b0, pop & fifo_closes[pop_index]};
     for (int entry = 0; entry < RECORD_DEPTH; entry++) begin
-      record_load[entry] = record_push && 5'(entry) == record_push_index;
+      record_load[entry] = record_push && RECORD_BITS'(entry) == record_push_index;
     end
   end
 
@@ -342,15 +345,15 @@ module fhc_outbuf
       record_count <= '0;
       record_ready <= '0;
     end else begin
-      record_push_index <= record_push_index + {4'd0, record_push};
-      record_pop_index <= record_pop_index + {4'd0, record_pop};
-      record_count <= record_count + {5'd0, record_push} - {5'd0, record_pop};
-      record_ready <= record_ready + {4'd0, ready_events} - {5'd0, record_pop};
+      record_push_index <= record_push_index + RECORD_BITS'(record_push);
+      record_pop_index <= record_pop_index + RECORD_BITS'(record_pop);
+      record_count <= record_count + (RECORD_BITS + 1)'(record_push) - (RECORD_BITS + 1)'(record_pop);
+      record_ready <= record_ready + (RECORD_BITS + 1)'(ready_events) - (RECORD_BITS + 1)'(record_pop);
     end
   end
 
   assign record_head = record_entry[record_pop_index];
-  assign record_valid = record_ready != 6'd0;
+  assign record_valid = record_ready != '0;
   assign record_beats = record_head.beats;
   assign record_last_index = record_head.last_index;
   assign record_message_size = record_head.message_size;
@@ -369,8 +372,8 @@ module fhc_outbuf
     end else begin
       engine_hold <= fifo_count >= 4'(HOLD_FIFO_BEATS)
                    || ring_used > 10'(RING_BEATS - HOLD_FREE_BEATS)
-                   || record_count > 6'(RECORD_DEPTH - HOLD_FREE_RECORDS);
-      buffer_empty <= record_count == 6'd0
+                   || record_count > (RECORD_BITS + 1)'(RECORD_DEPTH - HOLD_FREE_RECORDS);
+      buffer_empty <= record_count == '0
                     && fifo_count == 4'd0
                     && frame_beats == 9'd0
                     && !frame_oversize

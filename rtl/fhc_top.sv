@@ -95,7 +95,7 @@ module fhc_top
   logic [1:0][15:0]      parser_beat_frame_length;
   logic [1:0]            parser_beat_malformed;
   logic [1:0]            parser_advance;
-  logic [3:0]            parser_beats_ahead;
+  logic [INGRESS_COUNT_BITS-1:0] parser_beats_ahead;
   logic                  incoming_first;
   logic [7:0]            incoming_index;
   logic [2:0]            head_beat_valid;
@@ -104,7 +104,7 @@ module fhc_top
   logic [2:0][5:0]       head_beat_count;
   logic [2:0][15:0]      head_beat_frame_length;
   logic [2:0]            head_beat_malformed;
-  logic [3:0]            head_count;
+  logic [INGRESS_COUNT_BITS-1:0] head_count;
   logic [1:0]            head_pop;
 
   fhc_ingress u_ingress (

@@ -13,7 +13,7 @@ module fhc_unpacker
   input  logic [2:0][5:0]   head_beat_count,
   input  logic [2:0][15:0]  head_beat_length,
   input  logic [2:0]        head_beat_malformed,
-  input  logic [3:0]        head_count,
+  input  logic [INGRESS_COUNT_BITS-1:0] head_count,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]        head_pop,
 
