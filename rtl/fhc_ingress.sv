@@ -13,12 +13,12 @@ module fhc_ingress (
   output logic                  frames_in,
 
   output logic [1:0][255:0]     parser_beat_data,
-  output logic [1:0]            parser_beat_last,
+  output logic [fhc_pkg::PARSER_BEATS-1:0] parser_beat_last,
   output logic [1:0][5:0]       parser_beat_count,
   output logic [1:0][15:0]      parser_beat_frame_length,
   output logic [1:0]            parser_beat_malformed,
-  output logic [1:0]            parser_beat_valid,
-  input  logic [1:0]            parser_advance,
+  output logic [fhc_pkg::PARSER_BEATS-1:0] parser_beat_valid,
+  input  logic [fhc_pkg::PARSER_ADVANCE_BITS-1:0] parser_advance,
   output logic [fhc_pkg::INGRESS_COUNT_BITS-1:0] parser_beats_ahead,
   output logic                  incoming_first,
   output logic [7:0]            incoming_index,
@@ -39,7 +39,7 @@ module fhc_ingress (
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS = INGRESS_COUNT_BITS;
   localparam int HEAD = 3;
-  localparam int AHEAD = 2;
+  localparam int AHEAD = PARSER_BEATS;
   localparam int SLICES = 5;
 
   typedef struct packed {
@@ -315,30 +315,45 @@ module fhc_ingress (
   // reader windows
   // Every position holds the entry of its own slot in registers, is refilled from SIZE slots further on when
   // popped, and follows any write into its slot. Outputs rotate over the positions through one mux level whose
-  // selects are replicated registers, SLICE_BITS loads a bit.
+  // selects are replicated registers, SLICE_BITS loads a bit. A reader pops at most SIZE beats a cycle, so no
+  // position is refilled twice in one cycle.
   for (genvar reader = 0; reader < 2; reader++) begin : window
     localparam int SIZE = (reader == 0) ? HEAD : AHEAD;
+    localparam int MOST = (reader == 0) ? 2 : AHEAD;
+    localparam int POP_BITS = $clog2(MOST + 1);
     localparam int COPIES = SIZE * SLICES;
 
-    logic [1:0]                  pop;
-    logic                        pop_any;
-    logic                        pop_two;
+    logic [POP_BITS-1:0]         pop;
+    logic [MOST:1]               popped;
     logic [COUNT_BITS-1:0]       count;
-    logic [COUNT_BITS-1:0]       count_after [3];
+    logic [COUNT_BITS-1:0]       count_after [MOST + 1];
     logic [SIZE-1:0]             valid;
-    logic [SIZE-1:0]             valid_after [3];
+    logic [SIZE-1:0]             valid_after [MOST + 1];
     logic [COPIES:0][SIZE-1:0]   offset;
     logic [SIZE-1:0]             oldest;
     logic                        offset_clock;
     beat_t [SIZE-1:0]            held_word;
     beat_t [SIZE-1:0]            presented;
 
-    assign pop = (reader == 0) ? head_pop : parser_advance;
-    assign pop_any = |pop;
-    assign pop_two = pop == 2'd2;
+    if (reader == 0) begin : head_pops
+      assign pop = head_pop;
+    end else begin : parser_pops
+      assign pop = parser_advance;
+    end
+
+    // at least that many beats popped
+    for (genvar amount = 1; amount <= MOST; amount++) begin : at_least
+      if (amount == 1) begin : any
+        assign popped[amount] = |pop;
+      end else if (amount == MOST) begin : most
+        assign popped[amount] = pop == POP_BITS'(MOST);
+      end else begin : some
+        assign popped[amount] = pop >= POP_BITS'(amount);
+      end
+    end
 
     // fill level and valid flags
-    for (genvar amount = 0; amount < 3; amount++) begin : after
+    for (genvar amount = 0; amount <= MOST; amount++) begin : after
       assign count_after[amount] = count + COUNT_BITS'(visible_new) - COUNT_BITS'(amount);
       for (genvar k = 0; k < SIZE; k++) begin : flag
         assign valid_after[amount][k] = count_after[amount] > COUNT_BITS'(k);
@@ -349,43 +364,46 @@ module fhc_ingress (
       if (rst) begin
         count <= '0;
         valid <= '0;
-      end else if (pop_two) begin
-        count <= count_after[2];
-        valid <= valid_after[2];
-      end else if (pop_any) begin
-        count <= count_after[1];
-        valid <= valid_after[1];
       end else begin
         count <= count_after[0];
         valid <= valid_after[0];
+        for (int amount = 1; amount <= MOST; amount++) begin
+          if (popped[amount]) begin
+            count <= count_after[amount];
+            valid <= valid_after[amount];
+          end
+        end
       end
     end
 
     // oldest position, one-hot, one copy for each output slice and one for the refills
     fhc_clock_gate u_offset_gate (
       .clk         (clk),
-      .enable      (rst | pop_any),
+      .enable      (rst | popped[1]),
       .test_enable (scan_en),
       .gated_clk   (offset_clock)
     );
 
     for (genvar copy = 0; copy <= COPIES; copy++) begin : offset_copy
       (* keep *) logic [SIZE-1:0] value;
-      logic [SIZE-1:0] step_one;
-      logic [SIZE-1:0] step_two;
+      logic [MOST:1][SIZE-1:0] step;
 
-      for (genvar position = 0; position < SIZE; position++) begin : rotate
-        assign step_one[(position + 1) % SIZE] = value[position];
-        assign step_two[(position + 2) % SIZE] = value[position];
+      for (genvar amount = 1; amount <= MOST; amount++) begin : rotate_by
+        for (genvar position = 0; position < SIZE; position++) begin : rotate
+          assign step[amount][(position + amount) % SIZE] = value[position];
+        end
       end
 
       always_ff @(posedge offset_clock) begin
         if (rst) begin
           value <= SIZE'(1);
-        end else if (pop_two) begin
-          value <= step_two;
         end else begin
-          value <= step_one;
+          value <= step[1];
+          for (int amount = 2; amount <= MOST; amount++) begin
+            if (popped[amount]) begin
+              value <= step[amount];
+            end
+          end
         end
       end
 
@@ -411,8 +429,13 @@ module fhc_ingress (
       logic [STATUS_BITS-1:0]           held_status;
       logic [WORD_BITS-1:STATUS_BITS]   held_beat;
 
-      // a pop of 1 moves the oldest position on, a pop of 2 also the one after it
-      assign refill = (oldest[position] & pop_any) | (oldest[(position + SIZE - 1) % SIZE] & pop_two);
+      // a pop of n refills the oldest position and the n - 1 after it
+      always_comb begin
+        refill = 1'b0;
+        for (int amount = 1; amount <= MOST; amount++) begin
+          refill = refill | (oldest[(position + SIZE + 1 - amount) % SIZE] & popped[amount]);
+        end
+      end
 
       fhc_clock_gate u_select_gate (
         .clk         (clk),
@@ -525,12 +548,15 @@ module fhc_ingress (
   end
 
   // ports
-  for (genvar k = 0; k < AHEAD; k++) begin : parser_port
+  for (genvar k = 0; k < 2; k++) begin : parser_port
     assign parser_beat_data[k] = parser_word[k].data;
-    assign parser_beat_last[k] = parser_word[k].last;
     assign parser_beat_count[k] = parser_word[k].count;
     assign parser_beat_frame_length[k] = parser_word[k].frame_length;
     assign parser_beat_malformed[k] = parser_word[k].malformed;
+  end
+
+  for (genvar k = 0; k < AHEAD; k++) begin : parser_last
+    assign parser_beat_last[k] = parser_word[k].last;
   end
 
   for (genvar k = 0; k < HEAD; k++) begin : head_port

@@ -4,13 +4,13 @@ module fhc_parser (
   input  logic                     scan_en,
 
   input  logic [1:0][255:0]        parser_beat_data,
-  input  logic [1:0]               parser_beat_last,
+  input  logic [fhc_pkg::PARSER_BEATS-1:0] parser_beat_last,
   input  logic [1:0][5:0]          parser_beat_count,
   input  logic [15:0]              parser_beat_frame_length,
-  input  logic [1:0]               parser_beat_valid,
+  input  logic [fhc_pkg::PARSER_BEATS-1:0] parser_beat_valid,
   input  logic                     incoming_first,
   input  logic [7:0]               incoming_index,
-  output logic [1:0]               parser_advance,
+  output logic [fhc_pkg::PARSER_ADVANCE_BITS-1:0] parser_advance,
 
   output logic                     flow_req,
   output logic [7:0]               flow_index,
@@ -589,20 +589,68 @@ module fhc_parser (
   assign out_width = (out_code == 4'd0) ? 5'd16 : {1'b0, out_code};
 
   // pointer moves
-  always_comb begin
-    parser_advance = 2'd0;
-    if (((state == STATE_EXTRACT && !header_overrun) || (state == STATE_FINISH && !section_error && !section_last_q))
-        && offset_q[16:5] != '0 && beat0_valid && !beat0_last) begin
-      if (offset_q[16:6] != '0 && beat1_valid && !beat1_last) begin
-        parser_advance = 2'd2;
-      end else begin
-        parser_advance = 2'd1;
+  // A move pops whole beats ahead of the next section header and never the frame's last beat, and a skip pops
+  // up to the frame's last beat.
+  logic tail_in_view;
+
+  if (PARSER_BEATS == 2) begin : advance_pair
+    always_comb begin
+      parser_advance = 2'd0;
+      if (((state == STATE_EXTRACT && !header_overrun) || (state == STATE_FINISH && !section_error && !section_last_q))
+          && offset_q[16:5] != '0 && beat0_valid && !beat0_last) begin
+        if (offset_q[16:6] != '0 && beat1_valid && !beat1_last) begin
+          parser_advance = 2'd2;
+        end else begin
+          parser_advance = 2'd1;
+        end
+      end else if (skipping && beat0_valid) begin
+        if (!beat0_last && beat1_valid) begin
+          parser_advance = 2'd2;
+        end else begin
+          parser_advance = 2'd1;
+        end
       end
-    end else if (skipping && beat0_valid) begin
-      if (!beat0_last && beat1_valid) begin
-        parser_advance = 2'd2;
-      end else begin
-        parser_advance = 2'd1;
+    end
+
+    assign tail_in_view = beat0_valid & (beat0_last | (beat1_valid & beat1_last));
+  end else begin : advance_wide
+    logic moving;
+
+    assign moving = (state == STATE_EXTRACT && !header_overrun)
+                  || (state == STATE_FINISH && !section_error && !section_last_q);
+
+    always_comb begin
+      logic clear;
+      logic through;
+      parser_advance = '0;
+      clear = 1'b1;
+      through = 1'b1;
+      if (moving && offset_q[16:5] != '0) begin
+        for (int k = 0; k < PARSER_BEATS; k++) begin
+          clear = clear & parser_beat_valid[k] & ~parser_beat_last[k];
+          if (clear && offset_q[16:5] > 12'(k)) begin
+            parser_advance = PARSER_ADVANCE_BITS'(k + 1);
+          end
+        end
+      end else if (skipping) begin
+        for (int k = 0; k < PARSER_BEATS; k++) begin
+          through = through & parser_beat_valid[k];
+          if (through) begin
+            parser_advance = PARSER_ADVANCE_BITS'(k + 1);
+          end
+          through = through & ~parser_beat_last[k];
+        end
+      end
+    end
+
+    always_comb begin
+      logic through;
+      tail_in_view = 1'b0;
+      through = 1'b1;
+      for (int k = 0; k < PARSER_BEATS; k++) begin
+        through = through & parser_beat_valid[k];
+        tail_in_view = tail_in_view | (through & parser_beat_last[k]);
+        through = through & ~parser_beat_last[k];
       end
     end
   end
@@ -611,7 +659,7 @@ module fhc_parser (
   // further once its last beat has gone, because the next frame's beats follow it.
   assign skipping = (state == STATE_SKIP)
                   | (((state == STATE_FINISH && (section_error || section_last_q)) || state == STATE_END) & ~tail_gone);
-  assign tail_now = skipping & beat0_valid & (beat0_last | (beat1_valid & beat1_last));
+  assign tail_now = skipping & tail_in_view;
 
   always_ff @(posedge clk) begin
     if (rst || state == STATE_FRAME) begin
@@ -738,7 +786,7 @@ module fhc_parser (
       end
 
       STATE_SKIP: begin
-        if (beat0_valid && (beat0_last || (beat1_valid && beat1_last))) begin
+        if (tail_in_view) begin
           state_next = STATE_FRAME;
         end
       end

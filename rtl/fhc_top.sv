@@ -88,13 +88,13 @@ module fhc_top
   // ingress
   logic                  clear_busy;
   logic                  frames_in;
-  logic [1:0]            parser_beat_valid;
+  logic [PARSER_BEATS-1:0] parser_beat_valid;
   logic [1:0][255:0]     parser_beat_data;
-  logic [1:0]            parser_beat_last;
+  logic [PARSER_BEATS-1:0] parser_beat_last;
   logic [1:0][5:0]       parser_beat_count;
   logic [1:0][15:0]      parser_beat_frame_length;
   logic [1:0]            parser_beat_malformed;
-  logic [1:0]            parser_advance;
+  logic [PARSER_ADVANCE_BITS-1:0] parser_advance;
   logic [INGRESS_COUNT_BITS-1:0] parser_beats_ahead;
   logic                  incoming_first;
   logic [7:0]            incoming_index;
