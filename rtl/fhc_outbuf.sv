@@ -39,12 +39,17 @@ module fhc_outbuf
   input  logic                  egress_idle
 );
 
-  localparam int HOLD_FIFO_BEATS = 4;
+  // At 12 lanes the packer can write a beat in several cycles running, and a frame that starts after one
+  // ending on an even beat waits a cycle for its bank, so the engine is held only at 8 of 16 beats.
+  localparam int HOLD_FIFO_BEATS = (LANES == 12) ? 8 : 4;
+  localparam int WFIFO_BITS = $clog2(WFIFO_DEPTH);
   localparam int HOLD_FREE_BEATS = 48;
+
   // At 12 lanes a frame end issued as the hold rises reaches the record count 13 cycles later, so as many
   // records are kept free as frame ends can be issued in that time.
   localparam int HOLD_FREE_RECORDS = (LANES == 12) ? 13 : 4;
   localparam int RECORD_BITS = $clog2(RECORD_DEPTH);
+
   localparam int HEAD_SLICES = 4;
   localparam int SLICE_BITS = 256 / HEAD_SLICES;
 
@@ -116,11 +121,11 @@ module fhc_outbuf
   logic [WFIFO_DEPTH-1:0] fifo_load;
   logic [WFIFO_DEPTH-1:0] fifo_second;
   logic [WFIFO_DEPTH-1:0] fifo_clock;
-  logic [2:0]   push_index;
-  logic [2:0]   pop_index;
-  logic [3:0]   fifo_count;
-  logic [2:0]   newest_index;
-  logic [2:0]   last_push_index;
+  logic [WFIFO_BITS-1:0] push_index;
+  logic [WFIFO_BITS-1:0] pop_index;
+  logic [WFIFO_BITS:0]   fifo_count;
+  logic [WFIFO_BITS-1:0] newest_index;
+  logic [WFIFO_BITS-1:0] last_push_index;
   logic [255:0] first_data;
   logic [255:0] head_data;
   logic [8:0]   head_address;
@@ -132,23 +137,23 @@ module fhc_outbuf
 
   always_comb begin
     first_data = accept_first ? write_data[0] : write_data[1];
-    newest_index = push_index - 3'd1;
-    last_push_index = push_index + {1'b0, push_count} - 3'd1;
+    newest_index = push_index - WFIFO_BITS'(1);
+    last_push_index = push_index + WFIFO_BITS'(push_count) - WFIFO_BITS'(1);
     head_address = fifo_address[pop_index];
-    pop = fifo_count != 4'd0 && head_address[0] == phase;
+    pop = fifo_count != '0 && head_address[0] == phase;
     close_on_push = record_push && push_count != 2'd0;
     close_newest = 1'b0;
     ready_now = 1'b0;
     if (record_push && push_count == 2'd0) begin
-      if (fifo_count == 4'd0 || (fifo_count == 4'd1 && pop)) begin
+      if (fifo_count == '0 || (fifo_count == (WFIFO_BITS + 1)'(1) && pop)) begin
         ready_now = 1'b1;
       end else begin
         close_newest = 1'b1;
       end
     end
     for (int entry = 0; entry < WFIFO_DEPTH; entry++) begin
-      fifo_second[entry] = push_count == 2'd2 && 3'(entry) == push_index + 3'd1;
-      fifo_load[entry] = (push_count != 2'd0 && 3'(entry) == push_index) | fifo_second[entry];
+      fifo_second[entry] = push_count == 2'd2 && WFIFO_BITS'(entry) == push_index + WFIFO_BITS'(1);
+      fifo_load[entry] = (push_count != 2'd0 && WFIFO_BITS'(entry) == push_index) | fifo_second[entry];
     end
   end
 
@@ -181,8 +186,8 @@ module fhc_outbuf
       if (rst) begin
         fifo_closes[entry] <= 1'b0;
       end else if (fifo_load[entry]) begin
-        fifo_closes[entry] <= close_on_push && 3'(entry) == last_push_index;
-      end else if (close_newest && 3'(entry) == newest_index) begin
+        fifo_closes[entry] <= close_on_push && WFIFO_BITS'(entry) == last_push_index;
+      end else if (close_newest && WFIFO_BITS'(entry) == newest_index) begin
         fifo_closes[entry] <= 1'b1;
       end
     end
@@ -217,9 +222,9 @@ module fhc_outbuf
       fifo_count <= '0;
       phase <= 1'b0;
     end else begin
-      push_index <= push_index + {1'b0, push_count};
-      pop_index <= pop_index + {2'd0, pop};
-      fifo_count <= fifo_count + {2'd0, push_count} - {3'd0, pop};
+      push_index <= push_index + WFIFO_BITS'(push_count);
+      pop_index <= pop_index + WFIFO_BITS'(pop);
+      fifo_count <= fifo_count + (WFIFO_BITS + 1)'(push_count) - (WFIFO_BITS + 1)'(pop);
       phase <= ~phase;
     end
   end
@@ -370,11 +375,11 @@ module fhc_outbuf
       engine_hold <= 1'b1;
       buffer_empty <= 1'b1;
     end else begin
-      engine_hold <= fifo_count >= 4'(HOLD_FIFO_BEATS)
+      engine_hold <= fifo_count >= (WFIFO_BITS + 1)'(HOLD_FIFO_BEATS)
                    || ring_used > 10'(RING_BEATS - HOLD_FREE_BEATS)
                    || record_count > (RECORD_BITS + 1)'(RECORD_DEPTH - HOLD_FREE_RECORDS);
       buffer_empty <= record_count == '0
-                    && fifo_count == 4'd0
+                    && fifo_count == '0
                     && frame_beats == 9'd0
                     && !frame_oversize
                     && egress_idle;
