@@ -655,10 +655,31 @@ module fhc_parser (
     end
   end
 
+  // At 12 lanes a last section pushed in its entry's cycle ends its frame from STATE_CHECK, which pushes the
+  // end descriptor and starts the skip a cycle sooner than STATE_END would.
+  logic ends_at_check;
+
+  if (EARLY_FRAME_END) begin : check_end
+    logic last_pushed;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        last_pushed <= 1'b0;
+      end else begin
+        last_pushed <= entry_arriving & desc_space & result_last & ~result_error;
+      end
+    end
+
+    assign ends_at_check = (state == STATE_CHECK) & last_pushed;
+  end else begin : end_state
+    assign ends_at_check = 1'b0;
+  end
+
   // The frame's remaining beats are skipped from the cycle in which its last descriptor is formed, and no
   // further once its last beat has gone, because the next frame's beats follow it.
   assign skipping = (state == STATE_SKIP)
-                  | (((state == STATE_FINISH && (section_error || section_last_q)) || state == STATE_END) & ~tail_gone);
+                  | (((state == STATE_FINISH && (section_error || section_last_q)) || state == STATE_END) & ~tail_gone)
+                  | ends_at_check;
   assign tail_now = skipping & tail_in_view;
 
   always_ff @(posedge clk) begin
@@ -795,6 +816,19 @@ module fhc_parser (
         state_next = STATE_FRAME;
       end
     endcase
+
+    if (ends_at_check) begin
+      desc_in = '0;
+      desc_in.kind = DESC_END;
+      desc_in.vlan = vlan_q;
+      desc_in.message_end = message_end;
+      desc_push = desc_space;
+      if (!desc_space) begin
+        state_next = STATE_END;
+      end else begin
+        state_next = (tail_gone || tail_now) ? STATE_FRAME : STATE_SKIP;
+      end
+    end
 
     // frame decision, from the flow entry in the cycle it is taken or from the held fields after a wait
     if (run_decide) begin

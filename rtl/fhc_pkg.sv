@@ -19,12 +19,13 @@ package fhc_pkg;
 
   // At 12 lanes a frame of four 16-bit PRBs (8 beats) lasts 8 cycles. The ingress FIFO then holds the next
   // frame's first beat while the frame before is still whole, so that its lookups end before its first part is
-  // due, and the parser sees and pops four beats a cycle. The output buffer's write and record FIFOs are deeper
-  // there for runs of beats and for frame ends on their way.
+  // due, the parser sees and pops four beats a cycle, and it ends a frame from the check of its last section.
+  // The output buffer's write and record FIFOs are deeper there for runs of beats and for frame ends on their way.
   localparam int INGRESS_DEPTH       = (LANES == 12) ? 16 : 8;
   localparam int INGRESS_COUNT_BITS  = $clog2(INGRESS_DEPTH + 1);
   localparam int PARSER_BEATS        = (LANES == 12) ? 4 : 2;
   localparam int PARSER_ADVANCE_BITS = $clog2(PARSER_BEATS + 1);
+  localparam bit EARLY_FRAME_END     = LANES == 12;
   localparam int WFIFO_DEPTH         = (LANES == 12) ? 16 : 8;
   localparam int RECORD_DEPTH        = (LANES == 12) ? 64 : 32;
 
