@@ -14,7 +14,7 @@ model-test:
 lanes-check:
 	tests/elaboration/check_lanes.sh
 
-# the bench at 12 lanes, which misses its rate (outside CI)
+# the bench at 12 lanes (outside CI)
 lanes-rate:
 	tests/lanes/frame_rate_12.sh
 

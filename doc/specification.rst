@@ -309,15 +309,15 @@ A frame passes the units in the order of the table.
      - Function
    * - Ingress
      - ``fhc_ingress``
-     - registers ``s_axis_*`` at the west edge, then a FIFO of 8 beats, read
-       through register views of two beats for the parser and three for the
-       unpacker
+     - registers ``s_axis_*`` at the west edge, then a FIFO of 8 beats (16
+       at 12 lanes), read through register views of two beats (four at 12
+       lanes) for the parser and three for the unpacker
    * - Parser
      - ``fhc_parser``
      - decodes the Ethernet, eCPRI, application and section headers ahead
-       of the unpacker, requests the lookups, holds the flow entries in 8
-       slots and writes the descriptor FIFO (8 entries) and the header FIFO
-       (4 frames)
+       of the unpacker, requests the lookups, holds the flow entries in one
+       slot for each ingress FIFO entry and writes the descriptor FIFO (8
+       entries) and the header FIFO (4 frames)
    * - Lookup
      - ``fhc_lookup``
      - flow and section table macros, arbitration between lookups and
@@ -338,8 +338,8 @@ A frame passes the units in the order of the table.
        pads short frames and counts the output bytes
    * - Output buffer
      - ``fhc_outbuf``
-     - write FIFO of 8 beats, ring of 512 beats, record FIFO of 32 frames,
-       commit or discard
+     - write FIFO of 8 beats (16 at 12 lanes), ring of 512 beats, record
+       FIFO of 32 frames (64 at 12 lanes), commit or discard
    * - Egress
      - ``fhc_egress``
      - reads committed frames, patches the payload size, skid buffer of 5
@@ -359,13 +359,17 @@ widths, PRB count and the table parameters) and one for the frame end. It
 ends a frame's descriptors as soon as parsing ends and skips to the frame's
 last beat, popping two beats a cycle from the cycle in which it pushes the
 end descriptor of a frame whose sections pass, and from one or two cycles
-after the end descriptor of a discarded frame.
+after the end descriptor of a discarded frame. At 12 lanes it sees four beats
+and pops up to four a cycle, on the skip and on its way to the next section
+header, and when a frame's last section is pushed in its entry's cycle, the
+end descriptor follows in the next cycle, from the section's check, one cycle
+sooner than at 8 lanes.
 
 Every frame's flow entry is looked up as the frame's first beat lands in the
 ingress FIFO, before the frame class is known, in frame order. The flow
-index and then the entry wait in one of 8 slots, one for each frame whose
-first beat is in the FIFO, so the slots never run out, and the head slot is
-held in registers. A frame is decided in the cycle in which the parser takes
+index and then the entry wait in a slot, one for each frame whose first beat
+is in the FIFO, so the slots never run out, and the head slot is held in
+registers. A frame is decided in the cycle in which the parser takes
 its entry, or later if the descriptor or header FIFO is full. The first
 section header is captured from its fixed place (bytes 26 to 31, or 30 to
 35 behind a tag) as the frame starts, or once the second beat is there when
@@ -431,7 +435,11 @@ write FIFO holds 8 beats and its record FIFO 32 frames, and the parser's
 descriptor and header FIFOs hold 1,744 flops. ASAP7 flops have only an
 inverted output, so about one inverter comes with each flop. The FIFOs were
 not reduced, because their depths are part of the throughput analysis
-(section Throughput).
+(section Throughput). At 12 lanes the deeper ingress, write and record FIFOs
+and the parser's view of four beats take the block from 96,714 to 155,774
+cells in a generic Yosys synthesis without the cell library, most of it in
+the ingress (33,831 to 80,545 cells). The 12-lane block has not been
+synthesized for ASAP7.
 
 Memories
 ========
@@ -481,8 +489,8 @@ discards it by moving the write pointer back to the frame's start. The
 egress reads committed frames in order and replaces the payload size bytes
 from the record as beat 0 passes, so no SRAM word is rewritten. Writer and
 reader own the two banks in alternate cycles, so each side moves one beat a
-cycle. A write FIFO of 8 beats takes the packer's beats, up to two a cycle,
-while the writer waits for its bank. The egress reads a beat in cycle t and
+cycle. The write FIFO takes the packer's beats, up to two a cycle, while the
+writer waits for its bank. The egress reads a beat in cycle t and
 has it in cycle t+3, and it issues a read only while its skid buffer of 5
 beats has room for every beat on its way, so ``m_axis_tready`` can fall in
 any cycle without a beat being lost.
@@ -492,13 +500,21 @@ be written while another of that size drains. The record FIFO is sized by
 the shortest frames. With sections of at least 4 PRBs, a transformed frame
 takes the engine at least 12 cycles at 8 lanes, so at most 22 frames are
 written while a 256-beat frame drains at one beat a cycle. At 12 lanes the
-figures are 8 cycles and 32 frames, so 32 entries serve both lane counts. The writer stops
-only when the ring or the record FIFO is full, never because an earlier
-frame is still draining.
+figures are 8 cycles and 32 frames. The entries that the engine hold keeps
+free for frame ends on their way (below) come on top, so the record FIFO has
+32 entries at 8 lanes and 64 at 12 lanes. The writer stops only when the
+ring or the record FIFO is full, never because an earlier frame is still
+draining.
 
 The output buffer holds the engine between PRBs when its write FIFO holds 4
-or more beats, when the ring has fewer than 48 free beats, or when the
-record FIFO has fewer than 4 free entries. A PRB already started completes.
+or more beats (8 at 12 lanes), when the ring has fewer than 48 free beats,
+or when the record FIFO has fewer than 4 free entries (13 at 12 lanes). A
+PRB already started completes. At 12 lanes a frame end that the unpacker
+issues in cycle t is counted in cycle t+12 and holds the engine from cycle
+t+13, so 13 frame ends can be issued before the hold is seen. The write FIFO
+is deeper there because the packer can write a beat in several cycles
+running, while the writer waits a cycle whenever a frame starts in the bank
+of the last beat of the frame before.
 
 Throughput
 ==========
@@ -510,38 +526,50 @@ a cycle (24.5 at 12 lanes) against 32 that the ingress can bring, and writes
 at most as many against 32 that the egress can drain.
 
 Headers and lookups cost the engine no cycles when every section holds at
-least 4 PRBs (12 cycles at 8 lanes), and a frame boundary costs no cycle
-either. The parser runs ahead on the ingress FIFO, looks flow entries up as
-frames land and checks a section in its entry's cycle (section Units and
-pipeline). The last token of a frame carries ``frame_end``, so the packer
-closes the frame without a cycle of its own. The last beat of a frame can
-hold less than half a PRB and the next frame's header can be longer than a
-beat, so the unpacker loads its window for the next frame's first PRB from
+least 4 PRBs (12 cycles at 8 lanes, 8 at 12 lanes), and a frame boundary
+costs no cycle either. The parser runs ahead on the ingress FIFO, looks flow
+entries up as frames land and checks a section in its entry's cycle (section
+Units and pipeline). The last token of a frame carries ``frame_end``, so the
+packer closes the frame without a cycle of its own. The last beat of a frame
+can hold less than half a PRB and the next frame's header can be longer than
+a beat, so the unpacker loads its window for the next frame's first PRB from
 any of the first three FIFO beats, and the packer loads the next header while
 it flushes the last beat of the frame before, writing two beats in that
 cycle.
 
 The tightest case is a run of frames of one section of four 16-bit PRBs (226
-bytes, 8 beats). The ingress FIFO holds 8 beats, so the first beat of the
-next frame lands only once the unpacker has taken the first beat of the
-frame before. From that landing the next frame's first section descriptor
-is ready 7 cycles later (3 for the flow lookup, 3 for the section lookup and
-1 for the push), and the unpacker takes it in the cycle after. At 8 lanes
-this fits within the 12 engine cycles of a frame. The testbench's frame_rate
-run measures 3.0 cycles a PRB at 8 lanes for every frame shape it sends
-(one, two and four sections of four PRBs, sections of 8 and 16 PRBs, static
-and dynamic, tagged and untagged, expand and recompress), and the workload
-run 2.9996.
+bytes, 8 beats). From the landing of a frame's first beat its first section
+descriptor is ready 7 cycles later (3 for the flow lookup, 3 for the section
+lookup and 1 for the push), and the unpacker takes it in the cycle after.
+With an ingress FIFO of 8 beats the next frame's first beat lands only once
+the unpacker has taken the first beat of the frame before, which fits within
+the 12 engine cycles of a frame at 8 lanes. At 12 lanes such a frame lasts 8
+engine cycles, so the FIFO holds 16 beats there and the next frame's first
+beat lands while the frame before is still whole. The 12-lane parser pops up
+to four beats a cycle and pushes a frame's end descriptor from its last
+section's check, so it needs 7 cycles for such a frame and 8 for each
+further section of four 16-bit PRBs, against the engine's 8.
 
-``LANES`` = 12 does not sustain its rate of 2 cycles a PRB. A frame of four
-16-bit PRBs is 8 engine cycles at 12 lanes, fewer than the 9 cycles from
-the landing of its first beat to its first part, and the parser needs 10
-cycles for such a frame. The frame_rate run at 12 lanes
-(``tests/lanes/frame_rate_12.sh``) measures 2.76 cycles a PRB for frames of
-one static section of four 16-bit PRBs, 2.74 for a dynamic one, 2.50 for
-two sections, 2.25 and 2.13 for sections of 8 and 16 PRBs, 2.38 for four
-sections and 2.0 for four 4-bit PRBs, and the workload run 2.0163. The
-design is built and laid out at 8 lanes.
+The testbench's frame_rate run sends groups of back-to-back frames of one,
+two and four sections of four PRBs, sections of 8 and 16 PRBs, static and
+dynamic, tagged and untagged, expand and recompress, and judges each group
+on its own. At 12 lanes the bench is built by ``tests/lanes/frame_rate_12.sh``
+(``make lanes-rate``), outside CI. The design is built and laid out at 8
+lanes.
+
+.. list-table:: Measured cycles a PRB
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Run
+     - 8 lanes (goal 3.0)
+     - 12 lanes (goal 2.0)
+   * - frame_rate, every group
+     - 3.0000
+     - 2.0000
+   * - workload
+     - 2.9996
+     - 2.0000
 
 ``LANES`` is 8 or 12, and elaboration stops on any other value. The first
 synthesis counted both (section Size), and ``LANES`` was set to 8, which came
@@ -557,7 +585,9 @@ first beat of the first measured frame to the first beat of the last, divided
 by the PRBs of the measured frames after the first. The bank phase at both
 ends leaves about two cycles of uncertainty. The goal is
 ``cycles_per_prb * LANES / 24 <= 1.0``, and the measured figure is kept with
-its run in runs/.
+its run in runs/. At 12 lanes the workload meets the goal with no margin,
+because its measured PRBs take exactly 2 cycles each, so one lost engine
+cycle fails it.
 
 Clocks and modes
 ================

@@ -45,8 +45,8 @@ module fhc_outbuf
   localparam int WFIFO_BITS = $clog2(WFIFO_DEPTH);
   localparam int HOLD_FREE_BEATS = 48;
 
-  // At 12 lanes a frame end issued as the hold rises reaches the record count 13 cycles later, so as many
-  // records are kept free as frame ends can be issued in that time.
+  // At 12 lanes a frame end issued in cycle t is counted in t + 12 and holds the engine from t + 13, so 13
+  // records are kept free for the frame ends that can be issued in that time.
   localparam int HOLD_FREE_RECORDS = (LANES == 12) ? 13 : 4;
   localparam int RECORD_BITS = $clog2(RECORD_DEPTH);
 

@@ -52,7 +52,7 @@ fi
 
 status=0
 # rate runs first, then the runs that do not depend on the lane count
-for test in frame_rate workload backpressure discards saturation tables reset_core reset_apb reset_both stag; do
+for test in frame_rate workload backpressure discards saturation tables reset_core reset_apb reset_both stag truncated; do
   log="$work/$test.log"
   result=0
   timeout 300 "$work/obj/bench" +verilator+seed+1 "+test=$test" +period_ns=0.8888 > "$log" 2>&1 || result=$?

@@ -30,8 +30,9 @@ sources and mends two faults of release 1.4 (run record `runs/release_1_5.rst`):
 - Frame boundaries cost the engine up to 2 cycles a frame at 8 lanes (3.5 cycles a PRB on frames of four
   16-bit PRBs). The bench's frame_rate run now measures 3.0 for every frame shape that it sends.
 
-At 12 lanes the rate is not met (2.0 to 2.76 cycles a PRB against 2.0, `make lanes-rate`, listed in
-`signoff/pending`). `make signoff` at this commit runs the flow on this RTL. The committed views under `views/`
+At 12 lanes the bench meets the rate of 2 cycles a PRB on every frame_rate group and on the workload run
+(`make lanes-rate`), with a deeper ingress FIFO, a parser that pops four beats a cycle and deeper write and
+record FIFOs in the output buffer, none of which changes the 8-lane logic. `make signoff` at this commit runs the flow on this RTL. The committed views under `views/`
 are still release 1.3's, so its `rebuilt` check fails until the new block's views are committed. The figures
 in the tables below are those of the laid-out releases.
 
