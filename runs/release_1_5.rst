@@ -165,6 +165,127 @@ rate needs a deeper ingress FIFO at 12 lanes and a parser that skips more
 than two beats a cycle. Neither is done, and the miss stands in
 signoff/pending. The block is built at 8 lanes.
 
+12 lanes: the rate met
+----------------------
+
+A trace of the parser's state, the ingress FIFO's fill and the unpacker's
+parts on frame_rate group a at 12 lanes showed both causes. The next
+frame's first beat landed 3 cycles after the first part of the frame
+before, 5 cycles before its own first part was due, and 8 cycles pass from
+the landing to the first part (3 for the flow lookup, 3 for the section
+lookup, the push and the take), so the unpacker waited 3 cycles a frame.
+The parser ran STATE_FRAME, STATE_HEAD, three cycles of STATE_WAIT,
+STATE_CHECK, STATE_END and three cycles of STATE_SKIP, 10 cycles a frame
+once the flow entry was there (11 with the 8-beat FIFO, where it also
+waited a cycle for the entry). With four sections a frame (group f) each
+section after the first took the parser 9 or 10 cycles: the check, three or
+four cycles of moves at two beats, the capture, the request and three
+cycles of lookup.
+
+Each change below applies at 12 lanes only, through parameters of fhc_pkg,
+and was kept in turn. After each commit yosys (equiv_make, equiv_simple and
+equiv_induct on the flattened design) proves the 8-lane fhc_top equal to
+the one before, and on b5de637 ``signoff run signoff/fhc.toml --only
+lock,design,bench`` gives 3.0000 in every 8-lane frame_rate group and
+2.9996 on the workload, as before.
+
+.. list-table:: make lanes-rate, cycles a PRB (goal 2.0)
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - Change
+     - a, b, h, i (one section of four PRBs)
+     - c (two sections)
+     - d, e (8 and 16 PRBs)
+     - f (four sections)
+     - workload
+   * - repaired RTL (d1b7ca1)
+     - 2.74 to 2.76
+     - 2.50
+     - 2.25, 2.13
+     - 2.38
+     - 2.0163
+   * - ingress FIFO of 16 beats, record FIFO of 64 with 13 kept free
+       (f23d69e)
+     - 2.50
+     - 2.50
+     - 2.00
+     - 2.375
+     - 2.0007
+   * - parser view of four beats, up to four popped a cycle (a71e276)
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.0007
+   * - write FIFO of 16 beats, engine held at 8 (e91efe3)
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.0000
+   * - end descriptor from the last section's check (b5de637)
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.00
+     - 2.0000
+
+Group g (four 4-bit PRBs) stayed at 2.00 throughout. The deeper ingress
+FIFO alone made the 12-lane backpressure run fail::
+
+  error: frame 281 beat 0: got keep ffffffff last 0 data 08004f01009080ff130008000010feae2a60a888...,
+         expected keep ffffffff last 0 data 08004f01009080ff130018000010feae2a60a888...
+  BENCH FAIL 1 errors
+
+Frame 281 left with a payload size of 8 for 24. Frames of one PRB behind
+the stalling egress, one ending every other cycle, had filled the record
+FIFO to 33 of its 32 entries, and a record was overwritten. A frame end
+that the unpacker issues in cycle t is counted in cycle t+12 and holds the
+engine from cycle t+13, while the output buffer kept only 4 records free.
+The 12-lane record FIFO holds 64 entries with 13 kept free, and the largest
+count over the 12-lane runs is now 55.
+
+With the parser at the engine's pace the workload still lost a cycle (5,388
+cycles for 2,693 PRBs). A frame end wrote two beats, the writer waited a
+cycle for the bank of the next frame's first beat, and the packer then
+wrote a beat in four cycles running, so the write FIFO reached 4 beats and
+held the engine. At 12 lanes the write FIFO holds 16 beats and holds the
+engine at 8, and its largest fill over the 12-lane runs is 5 beats. The
+measured PRBs of the workload now take exactly 2 cycles each (5,386
+cycles), so its goal is met with no margin.
+
+The last change gives the parser a cycle in hand. It takes 7 cycles for a
+frame of group a and 31 for one of group f, against the engine's 8 and 32,
+and in group a it now waits a cycle in STATE_HEAD for the flow entry of a
+frame that has just landed, so the ingress at one beat a cycle sets the
+pace. A section after a frame's first still takes the parser 8 cycles, as
+many as the engine.
+
+A generic Yosys synthesis (``synth`` without the cell library) at 12 lanes
+counts 155,774 cells against 96,714 before, with about 6,200 more flops.
+The ingress grows from 33,831 to 80,545 cells and the output buffer from
+12,349 to 23,708. Each of the four parser view positions is refilled
+through a multiplexer over all 16 FIFO entries, though it only ever takes
+every fourth one.
+
+The same kind of traffic also overflows the 8-lane RTL. A run of 900
+frames of one PRB or of no section, on the bench's stalling egress pattern,
+filled its record FIFO to 33 of 32 entries (1,552 errors). At 8 lanes a
+frame end is counted 13 cycles after it is issued and holds the engine a
+cycle later, a frame of one PRB ends every third cycle, and 4 records are
+kept free. The bench's own runs reach 32 entries at 8 lanes. The run is not
+part of the bench, and the 8-lane RTL is left unchanged while it is laid
+out. Keeping 14 records free, or a record FIFO of 64 entries, would cover
+it.
+
+``make function THREADS=4`` on 888210e passes all 5 checks, with 30 of 30
+mutants and 20 of 20 in control logic caught, 98.8% of lines (1,757 of
+1,779) and 97.3% of branches (747 of 768), all at 8 lanes, where the
+12-lane branches of the parser are switched off and not counted. Not run
+at 12 lanes: synthesis for ASAP7, timing, placement, mutants, coverage and
+a design review of the change.
+
 Mutants and coverage
 --------------------
 
