@@ -357,6 +357,10 @@ module fhc_outbuf
     end
   end
 
+  // no push into a full record fifo
+  record_into_full: assert property (@(posedge clk) disable iff (rst)
+                                     !record_push || record_count < (RECORD_BITS + 1)'(RECORD_DEPTH));
+
   assign record_head = record_entry[record_pop_index];
   assign record_valid = record_ready != '0;
   assign record_beats = record_head.beats;
