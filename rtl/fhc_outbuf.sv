@@ -45,9 +45,11 @@ module fhc_outbuf
   localparam int WFIFO_BITS = $clog2(WFIFO_DEPTH);
   localparam int HOLD_FREE_BEATS = 48;
 
-  // At 12 lanes a frame end issued in cycle t is counted in t + 12 and holds the engine from t + 13, so 13
-  // records are kept free for the frame ends that can be issued in that time.
-  localparam int HOLD_FREE_RECORDS = (LANES == 12) ? 13 : 4;
+  // A frame end reaches the hold 14 cycles after its issue (13 at 12 lanes). A transformed frame's header stays
+  // queued in the parser from at least 3 cycles before its first token until the packer takes that token 11
+  // cycles after it (10), so only the frames of one full header FIFO and the frame ahead of them can end in that
+  // time. Pass-through frames, whose ends reach the hold in 4 cycles, can end at most 4 times.
+  localparam int HOLD_FREE_RECORDS = HEADER_DEPTH + 1;
   localparam int RECORD_BITS = $clog2(RECORD_DEPTH);
 
   localparam int HEAD_SLICES = 4;

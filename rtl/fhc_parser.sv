@@ -47,8 +47,7 @@ module fhc_parser (
     STATE_SKIP
   } state_e;
 
-  localparam int DESC_DEPTH   = 8;
-  localparam int HEADER_DEPTH = 4;
+  localparam int DESC_DEPTH    = 8;
   localparam int DESC_BITS     = $bits(desc_t);
   localparam int HEADER_BITS   = $bits(frame_header_t);
   localparam int DESC_COPIES   = 2;

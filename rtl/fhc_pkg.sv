@@ -20,7 +20,8 @@ package fhc_pkg;
   // At 12 lanes a frame of four 16-bit PRBs (8 beats) lasts 8 cycles. The ingress FIFO then holds the next
   // frame's first beat while the frame before is still whole, so that its lookups end before its first part is
   // due, the parser sees and pops four beats a cycle, and it ends a frame from the check of its last section.
-  // The output buffer's write and record FIFOs are deeper there for runs of beats and for frame ends on their way.
+  // The output buffer's write FIFO is deeper there for runs of beats, and its record FIFO for the 32 short frames
+  // that can be written while a frame of 256 beats drains.
   localparam int INGRESS_DEPTH       = (LANES == 12) ? 16 : 8;
   localparam int INGRESS_COUNT_BITS  = $clog2(INGRESS_DEPTH + 1);
   localparam int PARSER_BEATS        = (LANES == 12) ? 4 : 2;
@@ -28,6 +29,9 @@ package fhc_pkg;
   localparam bit EARLY_FRAME_END     = LANES == 12;
   localparam int WFIFO_DEPTH         = (LANES == 12) ? 16 : 8;
   localparam int RECORD_DEPTH        = (LANES == 12) ? 64 : 32;
+
+  // The output buffer keeps one record free for each header FIFO entry and one more.
+  localparam int HEADER_DEPTH = 4;
 
   localparam logic [15:0] ETHERTYPE_ECPRI = 16'hAEFE;
   localparam logic [15:0] ETHERTYPE_VLAN  = 16'h8100;
