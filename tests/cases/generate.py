@@ -513,6 +513,25 @@ def backpressure():
     short_traffic(run, 80, flows)
     run.drain()
     run.check_counters()
+
+    # Frames of one PRB and frames without sections end faster than the stalling egress drains, so the record FIFO
+    # fills while frame ends are still on their way to the hold. One-beat pass-through frames do the same on the
+    # pass-through path.
+    rng = run.rng
+    run.mode(MODE_EGRESS_PATTERN)
+    for number in range(900):
+        tag = rng.choice(TAGS)
+        flow_index = DYNAMIC_FLOW + rng.randrange(1, 17)
+        if number % 3 == 0:
+            run.frame(ecpri(flow_index, b'', tag=tag, sequence=run.next_sequence()))
+        else:
+            run.frame(dynamic_frame(run, flow_index, [(1, model.METHOD_BFP, rng.randrange(1, 17))], tag))
+    run.drain()
+    run.check_counters()
+    for _ in range(600):
+        run.frame(other_frame(run, rng.randrange(20, 33), tag=rng.choice(TAGS)))
+    run.drain()
+    run.check_counters()
     return run
 
 
