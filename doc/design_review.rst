@@ -451,3 +451,17 @@ new place (210.968, 86.4 um), on a full row 0.24 um above the macros.
      - minor
      - The text now says when each starts.
      - the specification as committed
+   * - 39
+     - The output buffer kept 4 records free at 8 lanes, while a frame end
+       reaches the engine hold 14 cycles after its issue. Behind a stalling
+       egress, 900 frames, one in three without sections and the others of
+       one PRB, filled the record FIFO to 33 of its 32 entries, and frames
+       left with the payload size and length of overwritten records (1,552
+       errors).
+     - serious
+     - The hold keeps 5 records free at both lane counts, one more than the
+       header FIFO holds, which bounds the frame ends on their way. The
+       assertion ``record_into_full`` fails on a push into a full record
+       FIFO.
+     - the backpressure run, with those frames and one-beat pass-through
+       frames behind the stalling egress

@@ -500,21 +500,41 @@ be written while another of that size drains. The record FIFO is sized by
 the shortest frames. With sections of at least 4 PRBs, a transformed frame
 takes the engine at least 12 cycles at 8 lanes, so at most 22 frames are
 written while a 256-beat frame drains at one beat a cycle. At 12 lanes the
-figures are 8 cycles and 32 frames. The entries that the engine hold keeps
-free for frame ends on their way (below) come on top, so the record FIFO has
-32 entries at 8 lanes and 64 at 12 lanes. The writer stops only when the
-ring or the record FIFO is full, never because an earlier frame is still
-draining.
+figures are 8 cycles and 32 frames. The 5 entries that the engine hold keeps
+free (below) come on top, so the record FIFO needs 27 entries at 8 lanes and
+37 at 12 lanes, and it has 32 and 64. The writer stops only when the ring or
+the record FIFO is full, never because an earlier frame is still draining.
 
 The output buffer holds the engine between PRBs when its write FIFO holds 4
 or more beats (8 at 12 lanes), when the ring has fewer than 48 free beats,
-or when the record FIFO has fewer than 4 free entries (13 at 12 lanes). A
-PRB already started completes. At 12 lanes a frame end that the unpacker
-issues in cycle t is counted in cycle t+12 and holds the engine from cycle
-t+13, so 13 frame ends can be issued before the hold is seen. The write FIFO
-is deeper there because the packer can write a beat in several cycles
+or when the record FIFO has fewer than 5 free entries. The hold stops every
+PRB start, header token, end token and pass-through beat, but a PRB already
+started completes, and its last part can end a frame. The write FIFO is
+deeper at 12 lanes because the packer can write a beat in several cycles
 running, while the writer waits a cycle whenever a frame starts in the bank
 of the last beat of the frame before.
+
+The free entries must take every frame end that is on its way when the hold
+comes. A frame end that the unpacker issues in cycle t reaches the output
+buffer in cycle t+12 (t+11 at 12 lanes) and holds the engine from cycle t+14
+(t+13). For a record pushed from an end issued in cycle t, let u be the last
+cycle up to t without a hold. In cycle u-1 the record count was at most the
+threshold of 27 (59 at 12 lanes), and every record pushed since belongs to a frame that
+ended between cycles u-13 (u-12) and t, where t is u or the last part of a
+PRB started by u. When none of these is a pass-through frame, each of them
+after the first that pushes a record is a transformed frame whose first
+token was issued between cycles u-12 (u-11) and u. A transformed frame's
+header is pushed into the header FIFO at least 3 cycles before its first
+token and taken by the packer 11 cycles after it (10), so all of these
+frames hold a header entry in cycle u-1, and there are at most 4 of them.
+The record count thus rises at most 5 above the threshold, one more than the
+header FIFO holds (``HEADER_DEPTH`` in ``fhc_pkg``), at either lane count. A
+pass-through end is counted 3 cycles after its issue, and a pass-through
+frame starts only after the lanes have been empty for 4 cycles, so no end of
+an earlier transformed frame is then on its way, and at most the 4 ends
+issued in cycles u-3 to u are. The backpressure run fills the record FIFO to
+exactly 32 entries at 8 lanes behind a stalling egress, and the assertion
+``record_into_full`` fails on any push into a full record FIFO.
 
 Throughput
 ==========

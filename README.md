@@ -23,16 +23,20 @@ run record `runs/release_1_4.rst`). It is release 1.3 with the 802.1ad service t
 `views/stag/`. `make signoff` at commit a018a5e builds release 1.3 and then the ECO, and gives release 1.4 again.
 
 The RTL at this commit is the next release's and is not laid out yet. It carries the service tag in the
-sources and mends two faults of release 1.4 (run record `runs/release_1_5.rst`):
+sources and mends three faults (run record `runs/release_1_5.rst`):
 
 - A transformed frame whose first PRB was cut by its end left its header in the header FIFO, so every later
   transformed frame left with the header of the one before, and the block stopped once the FIFO was full.
 - Frame boundaries cost the engine up to 2 cycles a frame at 8 lanes (3.5 cycles a PRB on frames of four
   16-bit PRBs). The bench's frame_rate run now measures 3.0 for every frame shape that it sends.
+- Short frames behind a stalling egress, which the faster frame starts let through, overflowed the record FIFO
+  at 8 lanes, because more frame ends were on their way to the engine hold than the 4 records that it kept
+  free. It now keeps 5, the most that can be on their way.
 
 At 12 lanes the bench meets the rate of 2 cycles a PRB on every frame_rate group and on the workload run
 (`make lanes-rate`), with a deeper ingress FIFO, a parser that pops four beats a cycle and deeper write and
-record FIFOs in the output buffer, none of which changes the 8-lane logic. `make signoff` at this commit runs the flow on this RTL. The committed views under `views/`
+record FIFOs in the output buffer, none of which changes the 8-lane logic, and the record FIFO keeps the same 5
+entries free as at 8 lanes. `make signoff` at this commit runs the flow on this RTL. The committed views under `views/`
 are still release 1.3's, so its `rebuilt` check fails until the new block's views are committed. The figures
 in the tables below are those of the laid-out releases.
 
