@@ -286,6 +286,100 @@ mutants and 20 of 20 in control logic caught, 98.8% of lines (1,757 of
 at 12 lanes: synthesis for ASAP7, timing, placement, mutants, coverage and
 a design review of the change.
 
+The record FIFO overflowed behind a stalling egress
+---------------------------------------------------
+
+The parser repair lets short frames start faster, and behind a stalling
+egress their frame ends came faster than the hold could see them. The
+output buffer held the engine once fewer than 4 records were free, but a
+frame end that the unpacker issues reaches the output buffer 12 cycles later
+at 8 lanes and holds the engine from the 14th cycle, so more frame ends were
+on their way than the free records could take. A record was overwritten,
+and frames left with another frame's payload size and length.
+
+A probe of 900 frames behind the bench's stalling egress pattern, one in
+three an eCPRI frame without sections on a dynamic flow and the others one
+section of one BFP PRB, fails on d1b7ca1 at 8 lanes with 1,552 errors. Its
+copy for release 1.4's generator gives 920 errors there and passes on
+release 1.4's RTL (7dc61b8) with 32 records, since frames started more
+slowly there. With the new ``record_into_full`` assertion added to d1b7ca1's
+output buffer it stops at the first push into the full FIFO::
+
+  [12604000] %Error: fhc_outbuf.sv:353: Assertion failed in fhc_tb.dut.u_outbuf.record_into_full: 'assert' failed.
+
+A monitor bound into the bench outside the project traced every frame end
+from its issue to the output buffer, the header FIFO and the record count.
+Over every run and the probe, at both lane counts, a token's frame end takes
+exactly 12 cycles from its issue to ``end_valid`` (11 at 12 lanes) and a
+pass-through end 2. A transformed frame's header is pushed at least 3
+cycles before its first token and taken by the packer exactly 11 cycles
+after it (10). The largest number of records that any push found pushed
+ahead of it, back to the last cycle without a hold before its issue, was 5.
+That is the bound that the specification derives in section Memories: at
+most the frames of one full header FIFO and the frame ahead of them can
+end while the hold has not yet seen them, and at most 4 on the pass-through
+path. A bound from the issue rate alone, one frame end a cycle, would have
+needed 14 records free at 8 lanes and a record FIFO of 64 entries to keep
+the 22 records that frames written during the drain of a 256-beat frame
+need.
+
+The hold now keeps ``HEADER_DEPTH + 1``, 5 records, free at both lane
+counts (60113d8), with ``HEADER_DEPTH`` moved into ``fhc_pkg``. This leaves
+27 records before the hold at 8 lanes and 59 at 12 lanes, against the 22 and
+32 that the specification promises. Only the constant of the record compare
+changes, and a generic Yosys synthesis of ``fhc_outbuf`` keeps its 4,062
+flops at both lane counts (13,273 to 13,213 cells at 8 lanes, within the
+noise of ABC). No register or path is added near the parser, unpacker or
+packer.
+
+The backpressure run now ends with 900 frames of the probe's kinds, then 600
+one-beat pass-through frames, behind the stalling egress (07fbca2). On
+d1b7ca1's RTL with the new vectors it fails::
+
+  fail run/test=backpressure: BENCH FAIL watchdog: no transfer on any port for 20000 clk cycles while waiting for every
+  frame sent to leave the egress (s_axis_tready 0, m_axis_tvalid 0), after: error: frame 625 beat 0: ...
+
+.. list-table:: Record FIFO behind a stalling egress
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Run
+     - before (d1b7ca1 with 4 free, 0d3ffa8 with 13 at 12 lanes)
+     - after (60113d8, 5 free)
+   * - probe at 8 lanes
+     - BENCH FAIL 1552 errors, 33 of 32 records
+     - BENCH PASS, 32 records
+   * - backpressure run at 8 lanes
+     - BENCH FAIL (watchdog), 33 of 32 records
+     - BENCH PASS, 32 records (31 on the pass-through frames)
+   * - backpressure run at 12 lanes
+     - BENCH PASS, 55 of 64 records
+     - BENCH PASS, 63 of 64 records
+   * - records found ahead of a push, most
+     - 5
+     - 5
+
+The largest record counts over the other runs at 8 lanes are 30 in
+truncated, 16 in stag, 11 in discards and 9 in workload.
+
+On 07fbca2, ``signoff run signoff/fhc.toml --only lock,design,bench --out
+build/signoff/bench8 -j 4`` passes every run, with each frame_rate group at
+3.0000 and the workload at 2.9996. ``make lanes-rate`` passes every run at
+12 lanes, with each frame_rate group and the workload at 2.0000. ``make
+function THREADS=4`` passes all 5 checks, with 30 of 30 mutants and 20 of
+20 in control logic caught, 99.1% of lines (1,763 of 1,779) and 97.7% of
+branches (750 of 768). ``make model-test lanes-check`` passes.
+
+Not checked: the block was not synthesized for ASAP7 or timed after the
+change, and the bound is argued by hand and measured in simulation, not
+proved. It holds while a transformed frame's header is taken by the packer
+no earlier than one cycle before the frame's end reaches the output buffer,
+as both ride the same token pipeline. At 12 lanes the truncated run's
+held-egress case, a frame opened on the close of a frame without sections
+and then cut, is reached by no round, before the change as after it. The
+new backpressure vectors were not run on 7dc61b8, whose bench holds 1,024
+frames a run.
+
 Mutants and coverage
 --------------------
 
