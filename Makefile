@@ -6,7 +6,7 @@ FHC_THREADS ?= $(THREADS)
 
 .PHONY: test function model-test lanes-check lanes-rate vectors clean
 
-test: model-test lanes-check function place early check-floorplan
+test: model-test lanes-check lanes-rate function place early check-floorplan
 
 model-test:
 	$(PYTHON) -m unittest model.test_model
@@ -14,7 +14,7 @@ model-test:
 lanes-check:
 	tests/elaboration/check_lanes.sh
 
-# the bench at 12 lanes (outside CI)
+# the bench at 12 lanes
 lanes-rate:
 	tests/lanes/frame_rate_12.sh
 

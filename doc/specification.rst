@@ -574,8 +574,8 @@ The testbench's frame_rate run sends groups of back-to-back frames of one,
 two and four sections of four PRBs, sections of 8 and 16 PRBs, static and
 dynamic, tagged and untagged, expand and recompress, and judges each group
 on its own. At 12 lanes the bench is built by ``tests/lanes/frame_rate_12.sh``
-(``make lanes-rate``), outside CI. The design is built and laid out at 8
-lanes.
+(``make lanes-rate``), which CI runs. The design is built and laid out at
+8 lanes.
 
 .. list-table:: Measured cycles a PRB
    :header-rows: 1

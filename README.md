@@ -92,9 +92,9 @@ the project).
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model unit tests, the lane-count check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan chain check |
+| `make test` | the CI test: model unit tests, the lane-count check, the bench at 12 lanes, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its constraint, macro and supply checks, `signoff run --early` on the placed database, and the floorplan and scan chain check |
 | `make signoff` | the flow to GDS, then `make views`, `signoff run signoff/fhc.toml` and the project checks; fails if any failed (`SIGNOFF_ARGS=--record` writes `runs/signoff.csv`) |
-| `make lanes-rate` | the bench built at 12 lanes (`tests/lanes/frame_rate_12.sh`), outside CI |
+| `make lanes-rate` | the bench built at 12 lanes (`tests/lanes/frame_rate_12.sh`), every run that does not depend on the lane count and the rate runs held to 2 cycles a PRB |
 | `make views` | the hand-off views of the routed block in `build/views/` (GDS, LEF, a late and an early Liberty model at SS and at FF, netlist and `scan_chains.txt`, SPEF, SDC); `make views-update` copies the LEF and Liberty to `views/` |
 | `make own-checks` | the project checks alone on the built block, each logged in `build/checks/` |
 | `make clock-levels` | the `clk` tree's latency by level and quarter at SS and FF |
