@@ -532,9 +532,11 @@ header FIFO holds (``HEADER_DEPTH`` in ``fhc_pkg``), at either lane count. A
 pass-through end is counted 3 cycles after its issue, and a pass-through
 frame starts only after the lanes have been empty for 4 cycles, so no end of
 an earlier transformed frame is then on its way, and at most the 4 ends
-issued in cycles u-3 to u are. The backpressure run fills the record FIFO to
-exactly 32 entries at 8 lanes behind a stalling egress, and the assertion
-``record_into_full`` fails on any push into a full record FIFO.
+issued in cycles u-3 to u are. Pass-through ends that follow transformed ones
+in one window are bounded the same way, since each end needs an unheld
+issue cycle of its own within cycles u-3 to u. The backpressure run fills
+the record FIFO to exactly 32 entries at 8 lanes behind a stalling egress,
+and the assertion ``record_into_full`` fails on any push into a full record FIFO.
 
 Throughput
 ==========

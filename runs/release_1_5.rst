@@ -1,10 +1,12 @@
 Release 1.5: truncated frames and frame boundaries
 ==================================================
 
-Release 1.5 mends two faults of release 1.4's RTL and carries the 802.1ad
-service tag in the sources, where release 1.4 added it by an ECO. This
-record covers the RTL repair, its bench runs and the trial placements of
-the repaired RTL. The block has not been laid out past global routing yet.
+Release 1.5 mends two faults of release 1.4's RTL and a record FIFO
+overflow that the repair's faster frame starts exposed, meets the PRB rate
+at 12 lanes and carries the 802.1ad service tag in the sources, where release
+1.4 added it by an ECO. This record covers the RTL repair, its bench runs,
+the trial placements, run full-19 (the layout of the repair before the
+third fault was found) and run full-20, the build of release 1.5.
 
 .. image:: images/placed_rate2.png
    :width: 640
@@ -269,15 +271,8 @@ The ingress grows from 33,831 to 80,545 cells and the output buffer from
 through a multiplexer over all 16 FIFO entries, though it only ever takes
 every fourth one.
 
-The same kind of traffic also overflows the 8-lane RTL. A run of 900
-frames of one PRB or of no section, on the bench's stalling egress pattern,
-filled its record FIFO to 33 of 32 entries (1,552 errors). At 8 lanes a
-frame end is counted 13 cycles after it is issued and holds the engine a
-cycle later, a frame of one PRB ends every third cycle, and 4 records are
-kept free. The bench's own runs reach 32 entries at 8 lanes. The run is not
-part of the bench, and the 8-lane RTL is left unchanged while it is laid
-out. Keeping 14 records free, or a record FIFO of 64 entries, would cover
-it.
+The same kind of traffic overflowed the record FIFO at 8 lanes too
+(section The record FIFO overflowed behind a stalling egress).
 
 ``make function THREADS=4`` on 888210e passes all 5 checks, with 30 of 30
 mutants and 20 of 20 in control logic caught, 98.8% of lines (1,757 of
