@@ -8,9 +8,12 @@ ports. Each instance is a die of 276.700 x 174.690 um on ASAP7 with its own
 ``clk`` (1.125 GHz) and ``pclk`` (100 MHz) pins, seven SRAM macros inside,
 signal pins on M4 to M7 and supply pins on M9. The function is given in the
 Dunlin FHC Specification, and the behaviour at the ports and registers in
-the Dunlin FHC Interface document. Every figure measured on the built block
-is taken from run full-15 unless a table says otherwise, and is kept in
-section Measured figures.
+the Dunlin FHC Interface document. The views under ``views/`` and table
+Supply drop are those of run full-20, the build of release 1.5's RTL. Every
+other figure measured on the built block is taken from run full-15 (release
+1.3's block) unless a table says otherwise, and is kept in section Measured
+figures. Those figures have not been measured again on run full-20, whose
+sign-off figures are in the run record Release 1.5.
 
 Outline and pins
 ================
@@ -80,15 +83,15 @@ supply strap is drawn on M3 to M8 (the specification, section Power grid).
      - 8.052 + 8k um, k = 0 to 33
      - 1.6 um
 
-The static drop must stay within 3% of the supply on each rail, 21 mV at the
-0.7 V of the typical corner. In the chip the drop of the chip's grid up to
+The static drop must stay within 3% of the supply on each rail, 18.9 mV at
+the 0.63 V of the SS corner. In the chip the drop of the chip's grid up to
 the M9 pins adds to the block's own, so the two share that limit. The
-block's drop was computed at the power of the workload run with an ideal
-0.7 V source over the whole area of every M9 pin shape. The chip's grid must
-therefore contact each strap along its length, and it may drop no more than
-what the block leaves of the 3% on each rail. Table Supply drop gives the
-block's drop, the share left to the chip's grid and the drop that a feed at
-the strap ends alone would add.
+block's drop was computed at the SS corner, at the power of the workload
+run, with an ideal 0.63 V source over the whole area of every M9 pin shape.
+The chip's grid must therefore contact each strap along its length, and it
+may drop no more than what the block leaves of the 3% on each rail. Table
+Supply drop gives the block's drop, the share left to the chip's grid and
+the drop that a feed at the strap ends alone would add.
 
 Clocks
 ======
@@ -529,7 +532,7 @@ of the Liberty check come from run full-17.
      - M5
      - x = 68.0 um
 
-.. list-table:: Supply drop (run full-15, static, at 0.7 V)
+.. list-table:: Supply drop (run full-20, static, at SS, 0.63 V)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -537,22 +540,21 @@ of the Liberty check come from run full-17.
      - VDD
      - VSS
    * - block's worst drop
-     - 13.7 mV (1.96%)
-     - 10.5 mV (1.50%)
-   * - left to the chip's grid within 21 mV (3%)
-     - 7.3 mV (1.04%)
-     - 10.5 mV (1.50%)
-   * - block power at the workload (TT), of which 38.7 mW SRAMs and
-       16.0 mW clock
-     - 67.0 mW
-     - 67.0 mW
+     - 12.1 mV (1.92%)
+     - 15.5 mV (2.46%)
+   * - left to the chip's grid within 18.9 mV (3%)
+     - 6.8 mV (1.08%)
+     - 3.4 mV (0.54%)
+   * - block power at the workload (SS)
+     - 65.5 mW
+     - 65.5 mW
    * - current of each net, and of each of its 34 straps
-     - 96 mA, 2.8 mA
-     - 96 mA, 2.8 mA
+     - 104 mA, 3.1 mA
+     - 104 mA, 3.1 mA
    * - drop added at mid-strap if each strap (42.7 ohm end to end) were fed
        at its two ends only, estimated as I x R / 8
-     - about 15 mV
-     - about 15 mV
+     - about 16 mV
+     - about 16 mV
 
 .. list-table:: Clock insertion from the pin (run full-15, extracted, with OCV)
    :header-rows: 1

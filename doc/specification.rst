@@ -981,8 +981,8 @@ connects them. No supply strap is drawn on M3 to M7. The block is fed over
 its M9 pins by the chip's grid, whose own drop is outside the block's
 share.
 
-The static drop must stay within 3% of the supply on each rail (21 mV at
-the typical corner's 0.7 V) at the workload's power. Each ``fakeram_256x64``
+The static drop must stay within 3% of the supply on each rail (18.9 mV at
+the SS corner's 0.63 V) at the workload's power. Each ``fakeram_256x64``
 is taken at 1.5 mW and each ``fakeram_256x128`` at 3 mW, 16.5 mW in all, and
 the standard cells at about 40 mW (planned at the plan's cell count, to be
 replaced by the power check's figure).
@@ -1016,8 +1016,11 @@ standard-cell current spreads over about 63,000 um of VDD rail (one rail
 serves two rows, and the macros take 7,725 um2), 0.9 uA a um. Between two
 stacks 8 um apart a rail of 28 ohm a um drops 0.9 uA x 28 x 8^2 / 8 =
 0.2 mV, and each stack of about 80 ohm carries 7 uA, so 0.6 mV. A ``fakeram_256x128`` draws 4.3 mA through
-at least 218 stacks, for about 1 mV. The planned drop is therefore a few
-millivolts, well within the 21 mV.
+at least 218 stacks, for about 1 mV. This estimate gave a few
+millivolts. Run full-20 measured 12.1 mV (1.92%) on VDD and 15.5 mV
+(2.46%) on VSS at SS, at 65.5 mW, within the 18.9 mV but well above the
+estimate, which leaves out the clock tree's local current (Integration
+Notes, table Supply drop).
 
 Clock tree
 ==========

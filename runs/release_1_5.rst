@@ -487,10 +487,135 @@ region or the die).
   worst slack max -2.67
   worst slack min 10.01
 
-Not run
--------
+Run full-19
+-----------
 
-Detailed routing, the ECO stage, sign-off, the project checks on a routed
-block and power and drop at SS have not been run on the repaired RTL. The
-trial runs are on fcb23aa, before the three mends of e4ef5f2, which change a
-few gates of the parser and unpacker.
+Run full-19 is ``make gds`` and ``make views`` at 8 threads from a clean
+clone of d1b7ca1, the repair before the record FIFO fault was found. It
+started at 20:06 and reached the views at 21:55: synthesis gave 80,807
+cells, global route left no overflow at 19.74% usage with +0.18 ps of setup
+and +10.04 ps of hold after its repair, and detailed routing took 1 h 11 min
+at 8 threads (peak 35.7 GB) and ended with 0 violations. The ECO stage
+found -26.3 ps of setup on 41 endpoints after routing and swapped 655 cells
+to SLVT, which left +7.5 ps. Its sign-off hold estimate was +22.5 ps at SS
+and +4.1 ps at FF in ``func``.
+
+``signoff run signoff/fhc.toml --only power,ir`` on its block measured
+65.2 mW on the workload at SS and a static drop of 1.64% (10.3 mV) on VDD
+and 1.90% (12.0 mV) on VSS. The record FIFO fault was found while it
+routed, so its views were stopped and it was not signed off. Run full-20
+replaced it.
+
+Run full-20
+-----------
+
+Run full-20 is ``make gds`` and ``make views`` at 8 threads from a clean
+clone of a6b90d1, with HOME empty and the build in the clone's own cache
+folder, then ``make views-update`` (committed as 474816a) and ``make signoff
+SIGNOFF_ARGS=--record THREADS=8`` in the same clone at a058171, whose flow
+inputs equal a6b90d1's.
+
+.. image:: images/final_full20.png
+   :width: 640
+   :alt: routed layout of run full-20, cells coloured by unit
+
+.. list-table:: Run full-20 by stage (wall time)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Stage
+     - Time
+   * - synthesis to global route
+     - 21:57 to 22:28 (31 min); synthesis 2 min, global route 13 min
+   * - detailed routing
+     - 1 h 7 min at 8 threads, 0 violations, peak 35.4 GB
+   * - ECO stage, fill, final report, GDS and views
+     - to 23:45; ``make gds`` and ``make views`` took 1 h 48 min
+   * - ``signoff run signoff/fhc.toml -j 8 --record``
+     - 01:55 to 02:20 (24 min)
+   * - project checks
+     - to 02:25; exit status 0
+
+Synthesis gave 80,552 cells, against 80,807 for run full-19, since the
+12-lane changes elaborate in another order at 8 lanes though their logic is
+equal there. After the tree and its repair the estimate read -0.2 ps of
+setup and +8.7 ps of hold, and global route left no overflow at 19.46%
+usage with -1.31 ps and +10.00 ps after its repair. The ECO stage::
+
+  ECO: routed                       setup WNS   -18.7 ps (30 endpoints), implementation hold WNS   -10.5 ps (1 endpoints)
+  ECO: after the SLVT swaps         setup WNS     5.4 ps (0 endpoints), implementation hold WNS   -10.5 ps (1 endpoints)
+  ECO: 479 cells swapped to SLVT in all
+  ECO: sign-off hold func  at ff: WNS     4.8 ps (0 endpoints below zero), at u_ingress.edge_data[181]$_DFF_P_/D
+  ECO: sign-off hold shift at ff: WNS     1.2 ps (0 endpoints below zero), at u_ingress.edge_data[181]$_DFF_P_/D
+
+The one endpoint within the implementation hold margin is on a scan or SRAM
+path whose margin sign-off does not have. The sign-off run ended::
+
+  PASS  ir           2 of 2 items passed, 824 s
+  PASS  mutants      2 of 2 items passed, 1286 s
+  figures: bench_cycles_per_prb=2.9996 bench_lanes=8 synth_cells=80552 die_area_um2=48337 core_area_um2=46441 cell_area_um2=13753 wire_length_um=6.4537e+05 power_mw=65.497 period_ns=0.8888 setup_slack_ns=0.005386 hold_slack_ns=0.00477 timed_endpoints=78332 exceptions=16 excepted_endpoints=340 max_delays_ns=15.889 prb_rate_ratio=0.99987
+  SIGNOFF PASS fhc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+and the project checks printed::
+
+  PASS scan shift: 16 chains, 17950 scan flops, 0 faults, 0 wrong scan_out cycles, 1319 cycles on verilator, 58 s
+  PASS reset x: 1051 clk and 90 pclk cycles checked, 0 unknown samples, 0 cycles off the reset value, s_axis_tready high 260 clk cycles after the release, ID read 46484308 with pslverr 0 in 7 pclk cycles, 30 s
+  PASS clock tree ss (SPEF parasitics): clk insertion 346.3 ps (limit 350), skew 55.6 ps (limit 80)
+  PASS clock tree ff (SPEF parasitics): clk insertion 253.7 ps (limit 350), skew 42.2 ps (limit 80)
+  PASS outline: utilization 46.63%, aspect ratio 1.6000
+  PASS vt share: SLVT is 4.09% of the cells (limit 25%)
+  PASS network overflow: no GCell over capacity in the network region, 0 in the whole die
+  PASS liberty ss: setup and hold of 700 ports from the models within +0.5 and -5.0 ps of the flat block
+  PASS liberty ff: setup and hold of 700 ports from the models within +0.5 and -5.0 ps of the flat block
+
+with reset-x on the synthesized netlist passing as well (13 s).
+
+.. list-table:: Release 1.4's block (run full-18) and run full-20
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - full-18
+     - full-20
+   * - synthesized cells
+     - 77,291
+     - 80,552
+   * - cell area
+     - 13,309 um2
+     - 13,753 um2
+   * - setup at SS, hold at FF
+     - +5.9 ps, +4.1 ps
+     - +5.4 ps, +4.8 ps
+   * - clk insertion and skew at SS
+     - 339.0 ps, 50.4 ps
+     - 346.3 ps, 55.6 ps
+   * - utilization
+     - 45.68%
+     - 46.63%
+   * - power at the workload
+     - 67.0 mW (TT)
+     - 65.5 mW (SS)
+   * - static drop, VDD and VSS
+     - 1.96% and 1.50% (TT, 0.7 V)
+     - 1.92% and 2.46% (SS, 0.63 V)
+
+At SS the worst drop lies on VSS, at a leaf buffer of the clock tree
+(``clock_tree_1_3_1_leaf_2`` at 260.4, 50.2 um), as in run full-19, and
+leaves 3.4 mV of the 18.9 mV to the chip's grid on VSS and 6.8 mV on VDD.
+The clock insertion at SS is 3.7 ps under its limit of 350 ps.
+
+Not run or left
+---------------
+
+- The Integration Notes' tables other than Supply drop still give run
+  full-15's figures (release 1.3's block), and were not measured again on
+  run full-20.
+- The bound of 5 records in flight is argued by hand from the RTL and
+  measured in simulation, not proved. A reading of the RTL changes from
+  d1b7ca1 to a6b90d1 against the bound and at 12 lanes, with 117 random
+  probe runs of short frames and 37 boundary runs at 12 lanes, found no
+  fault. It noted that the header FIFO's pointers and count in fhc_parser
+  have widths fixed for 4 entries, while ``HEADER_DEPTH`` in fhc_pkg also
+  sets the record hold, so another depth would need those widths changed.
+- At 12 lanes the block was not synthesized for ASAP7, timed, placed or
+  mutated, and the workload meets its rate with no margin.

@@ -22,8 +22,8 @@ run record `runs/release_1_4.rst`). It is release 1.3 with the 802.1ad service t
 1.3's routed database (`eco/`, record `runs/eco_stag.rst`), and its LEF and Liberty models are under
 `views/stag/`. `make signoff` at commit a018a5e builds release 1.3 and then the ECO, and gives release 1.4 again.
 
-The RTL at this commit is the next release's and is not laid out yet. It carries the service tag in the
-sources and mends three faults (run record `runs/release_1_5.rst`):
+The RTL at this commit is the next release's, release 1.5. It carries the service tag in the sources and
+mends three faults (run record `runs/release_1_5.rst`):
 
 - A transformed frame whose first PRB was cut by its end left its header in the header FIFO, so every later
   transformed frame left with the header of the one before, and the block stopped once the FIFO was full.
@@ -34,11 +34,13 @@ sources and mends three faults (run record `runs/release_1_5.rst`):
   free. It now keeps 5, the most that can be on their way.
 
 At 12 lanes the bench meets the rate of 2 cycles a PRB on every frame_rate group and on the workload run
-(`make lanes-rate`), with a deeper ingress FIFO, a parser that pops four beats a cycle and deeper write and
-record FIFOs in the output buffer, none of which changes the 8-lane logic, and the record FIFO keeps the same 5
-entries free as at 8 lanes. `make signoff` at this commit runs the flow on this RTL. The committed views under `views/`
-are still release 1.3's, so its `rebuilt` check fails until the new block's views are committed. The figures
-in the tables below are those of the laid-out releases.
+(`make lanes-rate`, in CI), with a deeper ingress FIFO, a parser that pops four beats a cycle and deeper write
+and record FIFOs in the output buffer. None of these changes the 8-lane logic.
+
+This RTL is laid out by run full-20 (`make gds` and `make views` from a clean clone of a6b90d1, then `make
+signoff SIGNOFF_ARGS=--record THREADS=8` in the same clone at a058171, whose flow inputs equal a6b90d1's:
+SIGNOFF PASS, 29 passed, every project check passing, exit status 0), and the views under `views/` are that
+block's. The release run (`signoff run signoff/fhc.toml --release`) on it has not ended at this commit, so release 1.4 stays the current release. The figures in the targets table are run full-20's.
 
 | Release | Commit | Build | Release run |
 |---|---|---|---|
@@ -58,26 +60,26 @@ in the tables below are those of the laid-out releases.
 | Setup at SS, block | met | +5.9 ps | +5.9 ps |
 | Hold at FF, block | met | +4.1 ps | +4.1 ps |
 
-| Target (requirements) | Measured in runs full-15, full-16 and full-17 (equal builds) | Met |
+| Target (requirements) | Measured in run full-20 (this commit's RTL) | Met |
 |---|---|---|
-| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 (workload run); release 1.4 loses up to 2 cycles a frame on frames of four PRBs, which this commit's RTL mends (frame_rate run, 3.0 on every shape) | at 8 lanes, in this commit's RTL |
-| About 50,000 placed cells (corrected to about 80,000) | 79,126 cells after routing and 7 SRAMs (77,591 synthesized) | as corrected |
-| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | setup +5.9 ps at SS (after 480 SLVT swaps in the ECO), +157.7 ps at TT, +229.7 ps at FF | yes |
-| Hold at SS and FF, 8 ps uncertainty | +19.0 ps at SS, +11.3 ps at TT, +4.1 ps at FF | yes |
-| Offset loops meet setup with no exception | no exception; worst setup path +5.9 ps | yes |
+| Throughput: `cycles_per_prb * lanes / 24 <= 1.0` | 2.9996 cycles a PRB at 8 lanes, 0.9999 (workload run), and 3.0 on every frame shape of the frame_rate run; 2.0000 at 12 lanes on the workload and every frame_rate group (`make lanes-rate`) | yes |
+| About 50,000 placed cells (corrected to about 80,000) | 82,576 cells after routing and 7 SRAMs (80,552 synthesized) | as corrected |
+| Core clock 1.125 GHz at SS, 5% OCV, 27 ps setup uncertainty | setup +5.4 ps at SS (after 479 SLVT swaps in the ECO stage), +176.3 ps at TT, +246.9 ps at FF | yes |
+| Hold at SS and FF, 8 ps uncertainty | +20.8 ps at SS, +12.6 ps at TT, +4.8 ps at FF | yes |
+| Offset loops meet setup with no exception | no exception; worst setup path +5.4 ps, into the unpacker | yes |
 | APB clock 100 MHz, asynchronous | crossings check passes | yes |
-| Scan shift at 200 MHz, full scan, clock gating | shift setup +754.5 ps; 16 chains, 17,589 flops shifted through on the final netlist | yes |
-| Insertion delay at most 350 ps, skew at most 80 ps | up to 339.0 ps and 50.4 ps at SS; up to 248.0 ps and 40.6 ps at FF | yes |
-| Port register skew (sign-off, 44.4 ps) and clock pin slew (60 ps) | 22.3 ps at SS; 31.3 ps at TT | yes |
-| Signal slew (320 ps) | 288.2 ps at worst at SS | yes |
-| SLVT at most 25% of cells | 4.22% | yes |
-| Utilization 46% on a 1.6 : 1 rectangle; die area at most 48,400 um2 | 45.67%, 1.6000 : 1; 48,336.7 um2 | yes |
+| Scan shift at 200 MHz, full scan, clock gating | shift setup +766.0 ps; 16 chains, 17,950 flops shifted through on the final netlist | yes |
+| Insertion delay at most 350 ps, skew at most 80 ps | up to 346.3 ps and 55.6 ps at SS; up to 253.7 ps and 42.2 ps at FF | yes |
+| Port register skew (sign-off, 44.4 ps) and clock pin slew (60 ps) | 20.1 ps at SS; 29.7 ps at TT | yes |
+| Signal slew (320 ps) | 256.7 ps at worst at SS | yes |
+| SLVT at most 25% of cells | 4.09% | yes |
+| Utilization 46% on a 1.6 : 1 rectangle; die area at most 48,400 um2 | 46.63%, 1.6000 : 1; 48,336.7 um2 | yes |
 | Signals on M1 to M7, power on M8 and M9; pins by edge | as planned (`make check-floorplan`) | yes |
 | No GCell over capacity in the network region | none in the region, none in the die | yes |
 | Routing, DRC, LVS | clean; no judged DRC marker | yes |
-| Static IR drop within 3% per rail at SS, 0.63 V | 1.96% (13.7 mV) on VDD, 1.50% on VSS, at the typical corner (0.7 V), which the sign-off configuration named until the limits set SS; not yet measured at SS | not measured at SS |
-| Mutants and coverage | 30 of 30 and 18 of 20 caught; 98.4% of lines, 96.9% of branches | yes |
-| Hand-off views | GDS, LEF, late and early Liberty at SS and FF, netlist and chains, SPEF, SDC by `make views`; setup and hold of 700 ports from the models within 0.05 ps of flat timing (limits +0.5 and -5 ps, run full-17) | yes |
+| Static IR drop within 3% per rail at SS, 0.63 V | 1.92% (12.1 mV) on VDD, 2.46% (15.5 mV) on VSS, at 65.5 mW on the workload | yes |
+| Mutants and coverage | 30 of 30 and 20 of 20 caught; 99.1% of lines, 97.7% of branches | yes |
+| Hand-off views | GDS, LEF, late and early Liberty at SS and FF, netlist and chains, SPEF, SDC by `make views`; setup and hold of 700 ports from the models within 0.05 ps of flat timing (limits +0.5 and -5 ps, run full-20) | yes |
 
 ## Tools
 
@@ -114,7 +116,7 @@ result is rebuilt from the committed files.
 | `model/` | reference model and its unit tests |
 | `constraints/` | `fhc_func.sdc` and `fhc_shift.sdc` for sign-off, `fhc_flow.sdc` for the flow |
 | `flow/`, `scripts/` | ORFS configuration, the project's hooks (scan, macros, pins, grid, clock gates, clock tree, ECO), the views, and the project's checks |
-| `views/` | the committed LEF abstract and Liberty models of release 1.3 (written by `make views`; how the chip reads them is in the Integration Notes, section Timing models), and under `views/stag/` those of release 1.4 |
+| `views/` | the committed LEF abstract and Liberty models of run full-20's block (written by `make views`; how the chip reads them is in the Integration Notes, section Timing models), and under `views/stag/` those of release 1.4 |
 | `eco/` | the ECO of release 1.4 (its script, RTL and test patches, design file and make rules), which this commit's build no longer uses; its rules run at commit a018a5e, with `signoff/fhc_stag.toml` |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
