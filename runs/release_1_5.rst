@@ -604,9 +604,26 @@ At SS the worst drop lies on VSS, at a leaf buffer of the clock tree
 leaves 3.4 mV of the 18.9 mV to the chip's grid on VSS and 6.8 mV on VDD.
 The clock insertion at SS is 3.7 ps under its limit of 350 ps.
 
+Release run
+-----------
+
+The release run is ``signoff run signoff/fhc.toml --release -j 6 --out
+build/signoff/release`` in the same clone at a058171, on run full-20's
+build, started at 02:23 once the record run had written
+``runs/signoff.csv``. It ran for 31 min, exited with status 0 and ended::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS fhc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with the figures line of the record run. The clone's tree was clean after
+both runs. Release 1.5 is therefore commit a058171 with run full-20's
+build.
+
 Not run or left
 ---------------
 
+- No rebuild from a clean clone of a058171 itself was run. Run full-20
+  built a6b90d1, whose flow inputs are a058171's.
 - The Integration Notes' tables other than Supply drop still give run
   full-15's figures (release 1.3's block), and were not measured again on
   run full-20.

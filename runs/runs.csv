@@ -34,4 +34,4 @@ rate-place-1,8,global placement of be51c38 (truncated frame and frame rate repai
 rate-place-2,8,global placement of fcb23aa (parser paths shortened),80911,72508,6149,12159,44.37,-84.6,-3.75,20.75,no global route,not run,runs/release_1_5.rst
 rate-grt-2,8,global route of fcb23aa (from rate-place-2; clock tree -12.9 ps setup and +7.5 ps hold after its repair),80911,,,,,-2.67,,10.01,0 (19.26%),not routed,runs/release_1_5.rst
 full-19,8,"make gds and make views from a clean clone of d1b7ca1, views stopped (the record FIFO fault found while it routed); signoff run --only power,ir on its block: 65.2 mW at SS, drop 1.64% VDD and 1.90% VSS",80807,,,,,7.5 (ECO stage),,22.5 (ECO stage estimate at SS; +4.1 at FF),0 (19.74%),0 router violations,runs/release_1_5.rst
-full-20,8,"make gds and make views from a clean clone of a6b90d1, then make signoff SIGNOFF_ARGS=--record at a058171 (SIGNOFF PASS, 29 passed; every project check passing; exit status 0)",80552,82576,6149,13753,46.63,5.4 (sign-off SS),0.0,4.8 (sign-off FF),0 (19.46%),0 router markers; 0 judged deck markers,runs/release_1_5.rst
+full-20,8,"make gds and make views from a clean clone of a6b90d1, then make signoff SIGNOFF_ARGS=--record at a058171 (SIGNOFF PASS, 29 passed; every project check passing; exit status 0); release run on its build: release 1.5 (SIGNOFF PASS, 30 passed)",80552,82576,6149,13753,46.63,5.4 (sign-off SS),0.0,4.8 (sign-off FF),0 (19.46%),0 router markers; 0 judged deck markers,runs/release_1_5.rst

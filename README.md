@@ -14,16 +14,19 @@ and the bit-exact reference model in `model/`.
 
 ## Status
 
-Release 1.4 is the current block: commit a018a5e, built by run full-18 (`make signoff
-SIGNOFF_ARGS=--record THREADS=8` from a clean clone of a018a5e: SIGNOFF PASS on `signoff/fhc.toml` and on
-`signoff/fhc_stag.toml`, every project check passing on both blocks, exit status 0) and released by
-`signoff run signoff/fhc_stag.toml --release` on that build (SIGNOFF PASS, 31 passed, its `record` check 18 of 18;
-run record `runs/release_1_4.rst`). It is release 1.3 with the 802.1ad service tag added by an ECO on release
-1.3's routed database (`eco/`, record `runs/eco_stag.rst`), and its LEF and Liberty models are under
-`views/stag/`. `make signoff` at commit a018a5e builds release 1.3 and then the ECO, and gives release 1.4 again.
+Release 1.5 is the current block: commit a058171, built by run full-20 (`make gds` and `make views` from a
+clean clone of a6b90d1, whose flow inputs equal a058171's, then `make signoff SIGNOFF_ARGS=--record THREADS=8`
+at a058171: SIGNOFF PASS, every project check passing, exit status 0) and released by `signoff run
+signoff/fhc.toml --release` on that build (SIGNOFF PASS, 30 passed, its `record` check 18 of 18; run record
+`runs/release_1_5.rst`). Its LEF and Liberty models are under `views/`. `make signoff` at a058171 runs the flow
+inputs that run full-20 built, but a rebuild from a clean clone of a058171 itself has not been run.
 
-The RTL at this commit is the next release's, release 1.5. It carries the service tag in the sources and
-mends three faults (run record `runs/release_1_5.rst`):
+Release 1.4 (commit a018a5e, run full-18) is release 1.3 with the 802.1ad service tag added by an ECO on
+release 1.3's routed database (`eco/`, record `runs/eco_stag.rst`), and its LEF and Liberty models are under
+`views/stag/`. `make signoff` at commit a018a5e builds release 1.3 and then the ECO, and gives release 1.4
+again.
+
+The RTL of release 1.5 carries the service tag in the sources and mends three faults (run record `runs/release_1_5.rst`):
 
 - A transformed frame whose first PRB was cut by its end left its header in the header FIFO, so every later
   transformed frame left with the header of the one before, and the block stopped once the FIFO was full.
@@ -37,10 +40,7 @@ At 12 lanes the bench meets the rate of 2 cycles a PRB on every frame_rate group
 (`make lanes-rate`, in CI), with a deeper ingress FIFO, a parser that pops four beats a cycle and deeper write
 and record FIFOs in the output buffer. None of these changes the 8-lane logic.
 
-This RTL is laid out by run full-20 (`make gds` and `make views` from a clean clone of a6b90d1, then `make
-signoff SIGNOFF_ARGS=--record THREADS=8` in the same clone at a058171, whose flow inputs equal a6b90d1's:
-SIGNOFF PASS, 29 passed, every project check passing, exit status 0), and the views under `views/` are that
-block's. The release run (`signoff run signoff/fhc.toml --release`) on it has not ended at this commit, so release 1.4 stays the current release. The figures in the targets table are run full-20's.
+The figures in the targets table are run full-20's.
 
 | Release | Commit | Build | Release run |
 |---|---|---|---|
@@ -49,6 +49,7 @@ block's. The release run (`signoff run signoff/fhc.toml --release`) on it has no
 | 1.2 | a499986 | run full-15 (full-16 rebuilt it equal from 250d14a) | SIGNOFF PASS, 29 passed |
 | 1.3 | 1bd32c2 | run full-17 | SIGNOFF PASS, 30 passed |
 | 1.4 | a018a5e | run full-18 (its ECO block equal to run eco-3's) | SIGNOFF PASS, 31 passed, on `signoff/fhc_stag.toml` |
+| 1.5 | a058171 | run full-20 | SIGNOFF PASS, 30 passed |
 
 | ECO (run full-18, equal to run eco-3; `signoff run signoff/fhc_stag.toml` and `make eco-timing`) | Goal | Release 1.3 | Release 1.4 |
 |---|---|---|---|
