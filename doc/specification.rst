@@ -489,8 +489,10 @@ discards it by moving the write pointer back to the frame's start. The
 egress reads committed frames in order and replaces the payload size bytes
 from the record as beat 0 passes, so no SRAM word is rewritten. Writer and
 reader own the two banks in alternate cycles, so each side moves one beat a
-cycle. The write FIFO takes the packer's beats, up to two a cycle, while the
-writer waits for its bank. The egress reads a beat in cycle t and
+cycle. Every frame starts on an even ring beat, so after a frame of an odd
+number of beats the writer and the reader each wait a cycle. The write FIFO
+takes the packer's beats, up to two a cycle, while the writer waits for its
+bank. The egress reads a beat in cycle t and
 has it in cycle t+3, and it issues a read only while its skid buffer of 5
 beats has room for every beat on its way, so ``m_axis_tready`` can fall in
 any cycle without a beat being lost.
@@ -549,7 +551,8 @@ at most as many against 32 that the egress can drain.
 
 Headers and lookups cost the engine no cycles when every section holds at
 least 4 PRBs (12 cycles at 8 lanes, 8 at 12 lanes), and a frame boundary
-costs no cycle either. The parser runs ahead on the ingress FIFO, looks flow
+costs no cycle either. This holds for frames whose bytes after E, if any,
+are padding to 60 bytes. The parser runs ahead on the ingress FIFO, looks flow
 entries up as frames land and checks a section in its entry's cycle (section
 Units and pipeline). The last token of a frame carries ``frame_end``, so the
 packer closes the frame without a cycle of its own. The last beat of a frame

@@ -10,7 +10,9 @@ header leaves corrected. It is implemented flat on ASAP7 at 1.125 GHz with seven
 APB3. The Dunlin FHC Specification, Interface document, Integration Notes and Design Review are in `doc/`,
 and the bit-exact reference model in `model/`.
 
-<img src="runs/images/final_full15.png" alt="routed layout of runs full-15, full-16 and full-17 (equal layouts)" width="480">
+<img src="runs/images/final_full20.png" alt="routed layout of run full-20, cells coloured by unit" width="480">
+
+*Routed layout of run full-20, the block of release 1.5, with cells coloured by unit and the seven SRAM macros in grey.*
 
 ## Status
 
